@@ -119,13 +119,18 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports scan_out*]
 
 # resets
 # Each reset is asserted asynchronously and released through its two-flop
-# synchronizer, so the pin has no clock. Its path to the clear pins keeps a
-# bound of about one period of its domain and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
+# synchronizer. The pin gets its domain's clock at zero delay only so that
+# it is timed at all: its path to the clear pins, and in shift through the
+# bypass to every register of the domain, keeps a bound of nearly one period
+# of that clock and no hold check.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_max_delay [expr {0.96 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 19.0 -ignore_clock_latency -from [get_ports fab_rst_n]
+set_input_delay {*}$fab_outside 0.0 [get_ports fab_rst_n]
+set_max_delay [expr {0.96 * $fab_period}] -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
-set_max_delay 38.0 -ignore_clock_latency -from [get_ports trst_n]
+set_input_delay {*}$tck_outside 0.0 [get_ports trst_n]
+set_max_delay [expr {0.96 * $tck_period}] -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # clock domain crossings

@@ -159,7 +159,10 @@ proc jtf_site_counts {} {
       set x0 [expr {max([$box xMin], [$other xMin])}]
       set x1 [expr {min([$box xMax], [$other xMax])}]
       if {$x1 > $x0 && [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
-        incr blocked [expr {($x1 - $x0) / $site_width}]
+        # a site that the blockage only touches is lost as well
+        set first [expr {($x0 - [$box xMin]) / $site_width}]
+        set last [expr {($x1 - [$box xMin] + $site_width - 1) / $site_width}]
+        incr blocked [expr {$last - $first}]
       }
     }
   }

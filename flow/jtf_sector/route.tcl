@@ -45,16 +45,28 @@ jtf_mark "repair on routed lengths"
 # Nets that leave one SRAM channel for the other run around the column, which
 # only the routed estimate sees. Incremental routing after repair stalled on
 # this design, so the nets are routed again from the start.
-repair_design -verbose
-estimate_parasitics -global_routing
+# The margins leave room for the detailed router's detours and for the
+# antenna diodes' load; the hold margin covers the step from the routed
+# estimate to extracted wires.
+set slew_margin 30
+set cap_margin 20
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp -verbose
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file reports/route_congestion_repaired.rpt -allow_congestion -verbose
 set overflow [route_overflow [utl::teeStringEnd]]
+
+# The new routes differ from the first, so the electrical repair looks again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+detailed_placement -max_displacement $legalize_reach
+global_route -end_incremental -congestion_report_file reports/route_congestion_final.rpt
 
 jtf_mark "antenna repair on the global routes"
 # The margin leaves room for the detailed router's longer wires.
@@ -93,34 +105,73 @@ jtf_mark "decap"
 # cells no capacitance, so they are counted in sites, and the target asks for
 # every free site that takes one.
 set_pdnsim_net_voltage -net VDD -voltage 1.08
-proc insert_decap_cells {} {
-  analyze_power_grid -net VDD -corner slow
-  set counts [jtf_site_counts]
-  insert_decap -target_cap [dict get $counts free] -cells {sg13g2_decap_8 7 sg13g2_decap_4 4} -net VDD
-  global_connect
-  check_placement -verbose
-}
-insert_decap_cells
+analyze_power_grid -net VDD -corner slow
+set counts [jtf_site_counts]
+insert_decap -target_cap [dict get $counts free] -cells {sg13g2_decap_8 7 sg13g2_decap_4 4} -net VDD
+global_connect
+check_placement -verbose
 jtf_site_figures route_decap
 
 jtf_mark "detailed route"
 set route_args [list -output_drc reports/route_drc.rpt -output_maze reports/route_maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes that the routed wires still need, then the router again. The decap
-# comes out first: with it in, a diode finds no free site and legalization
-# moves routed cells, which costs the router a full pass. On detailed routes
-# the repair takes one iteration a round.
+# Diodes that the routed wires still need, then the router again. Decap
+# beside each gate that breaks the rule makes room first: with every site
+# taken, a diode moves routed cells, which costs the router a full pass, and
+# decap put back after routing finds few sites clear of the wires. On
+# detailed routes the repair takes one iteration a round.
+set room_x 6.0
+set room_rows 1
+proc antenna_gates {report} {
+  set gates {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst pin]} {
+      dict set gates [list $inst $pin] 1
+    }
+  }
+  close $channel
+  return [dict keys $gates]
+}
 set rounds 0
 while {[check_antennas -report_file reports/route_antennas_$rounds.rpt] && $rounds < 3} {
   jtf_mark "antenna round $rounds"
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+  set removed 0
+  foreach gate [antenna_gates reports/route_antennas_$rounds.rpt] {
+    lassign $gate name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set reach_y [expr {$room_rows * $row_height}]
+    if {[[$inst getMaster] isBlock]} {
+      # an SRAM pin: the nearest rows lie beyond the macro halo
+      set box [[$inst findITerm $pin] getBBox]
+      set reach_y [expr {$reach_y + [jtf_dbu $macro_halo_y]}]
+    }
+    set x0 [expr {[$box xMin] - [jtf_dbu $room_x]}]
+    set x1 [expr {[$box xMax] + [jtf_dbu $room_x]}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    foreach decap [$block getInsts] {
+      if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} {
+        continue
+      }
+      set other [$decap getBBox]
+      if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+        odb::dbInst_destroy $decap
+        incr removed
+      }
     }
   }
+  puts "decap cells taken out for diodes: $removed"
   repair_antennas sg13g2_antennanp
-  insert_decap_cells
+  check_placement -verbose
+  global_connect
   detailed_route {*}$route_args
   incr rounds
 }

@@ -4,6 +4,10 @@ load_design $::env(BUILD_DIR)/1_synth.v
 # Yosys buffers go: placement buffers the nets that need it.
 remove_buffers
 
+# one tie cell for each constant input, since a shared one would span the die
+repair_tie_fanout */sg13g2_tiehi/L_HI
+repair_tie_fanout */sg13g2_tielo/L_LO
+
 proc snap {value pitch} {
   expr {floor($value / $pitch + 1e-6) * $pitch}
 }

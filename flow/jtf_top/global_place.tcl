@@ -139,6 +139,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a tie cell stands with the cell it ties
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set other [[$load getInst] getName]
+      if {$load ne $iterm && [dict exists $assigned $other]} {
+        dict set assigned [$inst getName] [dict get $assigned $other]
+      }
+    }
+  }
+}
+
 set area [dict create west 0 west_north 0 west_south 0 east 0 cluster 0 control 0]
 set cells [dict create west 0 west_north 0 west_south 0 east 0 cluster 0 control 0]
 foreach inst [$block getInsts] {
