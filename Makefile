@@ -161,6 +161,8 @@ sector-ci: $(SECTOR_B)/4_groute.odb check-floorplan check-floorplan-cases
 sector-early: $(SECTOR_B)/3_place.odb
 	signoff run signoff/jtf_sector.toml --early $(SECTOR_B)/3_place.odb
 
+-include flow/jtf_sector/route.mk
+
 .PHONY: signoff
 signoff:
 	@echo "make signoff is not wired yet: the routed sector and the top level do not exist"
