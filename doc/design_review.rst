@@ -6,7 +6,7 @@ worked through with concrete cases for normal operation, for limits, errors
 and mode changes, and for its budgets. Each fault below was shown with a
 failing case and checked against the plan and the kit's files, and the plan
 now carries every fix. Rows R1 to
-R13 come from the first plan. Rows C1 to C5 come from later changes to the
+R13 come from the first plan. Rows C1 to C6 come from later changes to the
 architecture, which were worked through in the same way.
 
 A fault is rated high when normal operation loses tracks, data or transfers,
@@ -226,3 +226,20 @@ Later changes
      - A check that the synthesized and final netlists hold no clock-gate
        cell, to be added to the floorplan and scan check in CI (not yet
        written), and the A_DOUT timing report of R11. Not yet run.
+   * - C6
+     - The top's placement missed setup by 0.70 ns (TNS -12.0 ns) with 46
+       failing endpoints, every one in the E14 selection: 27 at cand_data
+       and 19 at the register of places 0 to 3. The worst path ran 8.42 ns
+       against 7.72 ns from a column register through the group select, its
+       fan-out buffering, the half select and the run search into
+       cand_data[79]. The same logic without wire parasitics had +0.34 ns.
+     - medium
+     - Change to the plan. Selection takes two stages. E14 registers each
+       place's group window, half and rank in the half, and E15 finds the
+       run and its position, so places 4 to 7 reach the candidate register
+       from E15. The latency goes from 15 to 16 cycles and throughput stays
+       at one crossing every three cycles.
+     - All twelve bench runs at a latency of 16 and 3 cycles a crossing,
+       mutants, and the top's placement with no failing endpoint (run record
+       Top selection in two stages). The bench passes once its latency
+       constant is 16.

@@ -115,10 +115,17 @@ register samples slot 0 (E1). Every stage is a register stage at core_clk.
        to 7
    * - E14
      - top, south strip
-     - four selection lanes give places 0 to 3 in the first cycle and places
-       4 to 7 in the second, which go straight into the E15 register; run
-       ends are taken from the map register, which holds for three cycles
+     - four selection lanes find the group of each place and register its
+       window from the map register, the half of the group that holds the
+       place and its rank in that half, for places 0 to 3 in the first
+       cycle and places 4 to 7 in the second, both from the map that the
+       register holds for three cycles
    * - E15
+     - top, south strip
+     - the lanes find each place's run in the registered half and give its
+       position; places 0 to 3 are registered, and places 4 to 7 go
+       straight into the E16 register one cycle later
+   * - E16
      - top, east strip
      - candidate output register
 
@@ -130,9 +137,11 @@ most of the period (section Sizes and margins). Between E3 and E4 only the
 one-hot decode of the registered base is done, so the bin register always
 belongs to the same slot as the word.
 
-The candidates are driven from E15 and sampled downstream one edge later,
-15 cycles after slot 0, against a limit of 17. The latency never varies. The
-two spare cycles are kept for boundary registers that placement may need.
+The candidates are driven from E16 and sampled downstream one edge later,
+16 cycles after slot 0, against a limit of 17. The latency never varies.
+Selection takes two stages because one did not fit the period once placed
+(E14 was 0.7 ns short at the slow corner), so one spare cycle is left for a
+boundary register that placement may need.
 
 Sector partition
 ----------------
@@ -697,10 +706,10 @@ Latency
 ~~~~~~~
 
 Slot 0 is sampled at E1 (edge t). The sector pipeline adds E2 to E8, the
-beats take E9 to E11, the top's map register is loaded at E12, and E13 to
-E15 find, select and register the candidates. E15 is edge t + 14, so
-cand_frame is sampled at t + 15. The latency is 15 cycles against the limit
-of 17.
+beats take E9 to E11, the top's map register is loaded at E12, E13 counts
+the run starts, E14 and E15 select the clusters and E16 registers the
+candidates. E16 is edge t + 15, so cand_frame is sampled at t + 16. The
+latency is 16 cycles against the limit of 17.
 
 Flop counts
 ~~~~~~~~~~~
@@ -752,12 +761,14 @@ Flop counts
 The sector's eight chains then hold 368 flops each. Eight chains of 500 hold
 4,000 flops, which covers NBINS = 40 (about 3,500 flops).
 
-The top's own flops are 1,920 at the first synthesis: the segment input
-register and run gate (162), the pass-through (320), the map receive
-(4 x 217), the cluster finder (223), the candidate register (97) and the
-slave, link, TAP, BIST controller and synchronizers (261). The cluster finder
-keeps its flop count low because it reads the run ends from the map register
-rather than registering them. Eight chains then hold 240 flops each.
+The top's own flops are 2,117 at the synthesis with two selection stages:
+the segment input register and run gate (162), the pass-through (320), the
+map receive (865), the cluster finder (412), the candidate register (97) and
+the slave, link, TAP, BIST controller and synchronizers (261). Of the cluster
+finder's flops, 184 hold the four lanes' windows, halves and ranks at E14
+and 48 hold places 0 to 3 at E15. Each lane registers the 36-bit window of
+its own group only, never a copy of the map. Eight chains then hold 265
+flops each.
 
 IR drop
 ~~~~~~~

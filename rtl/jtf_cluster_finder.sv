@@ -45,6 +45,7 @@ module jtf_cluster_finder
   logic [NGROUPS-1:0][HALFW-1:0] lower_q;
   logic [NCLASS-1:0] full_q;
   logic count_start;
+  logic select_start;
 
   logic [NGROUPS-1:0][WINDOW-1:0] window;
   logic [NGROUPS-1:0] window_full;
@@ -96,7 +97,7 @@ module jtf_cluster_finder
     end
   end
 
-  // E14: selection on group windows taken straight from the map register
+  // E14: group windows taken straight from the map register and registered in each lane
   for (genvar g = 0; g < NGROUPS; g++) begin : group_window
     localparam int CLASS = g / NSECTORS;
     localparam int FIRSTBIN = NBINS * (g % NSECTORS);
@@ -116,6 +117,8 @@ module jtf_cluster_finder
     jtf_cluster_select #(
       .LANE (i)
     ) u_select (
+      .core_clk    (core_clk),
+      .rst_n       (rst_n),
       .late        (~count_start),
       .column      (column_q[i]),
       .offset      (offset_q),
@@ -126,17 +129,20 @@ module jtf_cluster_finder
     );
   end
 
+  // E15: places 0 to 3, while the lanes search the halves of places 4 to 7
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_q <= '0;
+      select_start <= 1'b0;
       candidate_load <= 1'b0;
     end else begin
       lane_q <= lane;
-      candidate_load <= count_start;
+      select_start <= count_start;
+      candidate_load <= select_start;
     end
   end
 
-  // places 4 to 7 go straight into the candidate output register, one cycle after places 0 to 3
+  // places 4 to 7 go from the search straight into the candidate output register at E16
   assign candidate = {lane, lane_q};
 
 endmodule

@@ -13,6 +13,8 @@ module jtf_cluster_select
   localparam int HALFW = $clog2(HALFUNITS + 1),
   localparam int SPANW = $clog2(NBINS + 2)
 ) (
+  input  logic                           core_clk,
+  input  logic                           rst_n,
   input  logic                           late,
   input  logic [NGROUPS-1:0]             column,
   input  logic [NGROUPS-1:0][RANKW-1:0]  offset,
@@ -26,18 +28,25 @@ module jtf_cluster_select
   logic [NGROUPS-1:0] here;
   logic [GROUPW-1:0] group;
   logic valid;
-  logic [1:0] group_class;
-  logic [POSW-1:0] group_base;
-  logic [RANKW-1:0] group_offset;
-  logic [HALFW-1:0] group_lower;
   logic [WINDOW-1:0] span;
   logic span_full;
+  logic [RANKW-1:0] group_offset;
+  logic [HALFW-1:0] group_lower;
   logic [RANKW-1:0] rank;
   logic upper;
   logic [RANKW-1:0] half_rank;
+
+  logic valid_q;
+  logic [GROUPW-1:0] group_q;
+  logic upper_q;
+  logic [RANKW-1:0] half_rank_q;
+  logic [WINDOW-1:0] span_q;
+  logic span_full_q;
+
   logic [HALFWINDOW-1:0] half;
   logic half_full;
-
+  logic [1:0] group_class;
+  logic [POSW-1:0] half_base;
   logic [2*HALFUNITS-1:0] start;
   logic [2*HALFUNITS-1:0][1:0] reach;
   logic [HALFUNITS-1:0] occupied;
@@ -74,15 +83,36 @@ module jtf_cluster_select
   assign span_full = window_full[group];
   assign group_offset = offset[group];
   assign group_lower = lower[group];
-  assign group_class = 2'(group / GROUPW'(NSECTORS));
-  assign group_base = POSW'(2 * NBINS) * POSW'(group % GROUPW'(NSECTORS));
 
   // half of the group that holds the place
   assign rank = place - group_offset;
   assign upper = valid && HALFW'(rank) >= group_lower;
   assign half_rank = upper ? rank - RANKW'(group_lower) : rank;
-  assign half = upper ? span[WINDOW-1:WINDOW-HALFWINDOW] : span[HALFWINDOW-1:0];
-  assign half_full = span_full & ~upper;
+
+  // E14: group window and half of the place
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      group_q <= '0;
+      upper_q <= 1'b0;
+      half_rank_q <= '0;
+      span_q <= '0;
+      span_full_q <= 1'b0;
+    end else begin
+      valid_q <= valid;
+      group_q <= group;
+      upper_q <= upper;
+      half_rank_q <= half_rank;
+      span_q <= span;
+      span_full_q <= span_full;
+    end
+  end
+
+  // E15: search inside the half of the registered window
+  assign half = upper_q ? span_q[WINDOW-1:WINDOW-HALFWINDOW] : span_q[HALFWINDOW-1:0];
+  assign half_full = span_full_q & ~upper_q;
+  assign group_class = 2'(group_q / GROUPW'(NSECTORS));
+  assign half_base = POSW'(2 * NBINS) * POSW'(group_q % GROUPW'(NSECTORS)) + (upper_q ? POSW'(NBINS) : '0);
 
   // starts and clipped run lengths inside the half, whose bin b is half[b+1]
   for (genvar b = 0; b < 2 * HALFUNITS; b++) begin : bin
@@ -111,16 +141,16 @@ module jtf_cluster_select
   always_comb begin
     local_position = '0;
     for (int l = 0; l < HALFUNITS; l++) begin
-      if (occupied[l] && earlier[l] == HALFW'(half_rank)) begin
+      if (occupied[l] && earlier[l] == HALFW'(half_rank_q)) begin
         local_position = local_position | unit_position[l];
       end
     end
   end
 
   // a run can reach past the last sector, around to bin 0
-  assign sum = (POSW+1)'(group_base) + (upper ? (POSW+1)'(NBINS) : '0) + (POSW+1)'(local_position);
+  assign sum = (POSW+1)'(half_base) + (POSW+1)'(local_position);
   assign position = (sum >= (POSW+1)'(8 * NBINS)) ? POSW'(sum - (POSW+1)'(8 * NBINS)) : POSW'(sum);
 
-  assign candidate = {valid, group_class, position};
+  assign candidate = {valid_q, group_class, position};
 
 endmodule

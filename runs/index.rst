@@ -44,3 +44,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 11,355
      - not run
      - 3,249.6 x 3,399.1 um die
+   * - top selection in two stages (top-e14)
+     - c28ad79 and the E14 change
+     - placement
+     - +0.009
+     - 0
+     - not run
+     - n/a
+     - not run
+     - 15,910 cells of its own, 2,117 flops
