@@ -1,0 +1,69 @@
+## Physical checks
+
+Three checks cover the targets that `signoff` does not measure. Each prints
+one line per figure with its limit (`ok` or `MISS`) and ends in PASS or FAIL.
+A check that cannot read an input, parse a report or time a path fails. The
+targets are in scripts/phys/phys.mk, which the Makefile includes, and
+`make check-phys` runs all three. Each check has a `-cases` target that runs it
+on a bad input kept in tests/cases/ and fails unless the check fails there.
+
+| check | command | reads |
+|---|---|---|
+| flat timing | `make check-flat-timing` | both levels' layout/final.v and parasitics/CORNER.spef from the sign-off runs in build/signoff_sector and build/signoff_top (the sector's SPEF once per instance with `read_spef -path`), constraints/jtf_top.sdc in func, shift and bist, the kit's Liberty at the slow and fast corners |
+| layout targets | `make check-layout-targets` | 6_final.odb of each level, the SPEF of the sign-off run made from that database (else the flow's own, else wires estimated from placement), each level's SDC in every mode and corner |
+| TopMetal2 spacing | `make check-tm2-spacing` | the top's 6_final.gds |
+
+Flat timing reports setup and hold WNS and TNS in each mode at both corners,
+recovery and removal included, and the core_clk skew between the top's
+registers on the segment, pass-through and candidate ports and every register
+of each sector (at most 300 ps, the widest gap between a register of one group
+and one of the other). The layout check reports utilization (standard cells
+and macros over the core, with the sector's start of placement held to 46%),
+clock insertion and skew (at most 150 ps within a sector), spare gates (tied
+off, 1.0 to 2.0% of the instances for the specification's "about 1.5%", every
+flop within 150 um of each kind, Manhattan distance between cell centres),
+decap (at least half the row sites that no logic cell, macro or blockage
+covers), scan chains (at most 500 flops, traced from scan_in to scan_out
+through buffers, lockup latches and the sectors' own chains) and clock slew at
+every pin of each clock tree against any `set_max_transition -clock_path` of
+the SDC. The TopMetal2 check finds every space under 5 um, along a parallel
+run of more than 50 um, that has a line wider than 5 um on one side.
+
+Until the full runs exist, flat timing reads the sector's preview run
+(build/jtf_sector_route_preview/out, made from the routed sector
+build/jtf_sector_route_dr1/6_final.odb) and a netlist and SPEF estimated from
+the top's latest database. The layout check reads that sector database and the
+top's latest database, and the TopMetal2 check a stream of the top's DEF.
+
+### Results on the current data
+
+Sector: build/jtf_sector_route_dr1/6_final.odb with the preview run's
+extracted SPEF. Top: build/jtf_top/4_groute.odb (placed and globally routed,
+no clock tree, spares, decap or top-level chains yet), wires estimated from
+placement.
+
+| figure | limit | measured |
+|---|---|---|
+| sector utilization at the start of placement | 46% | 45.99% (49.31% final) |
+| sector clock skew, slow / fast, every mode | at most 150 ps | 149 / 63 ps (insertion 1.422 to 1.571 ns slow) |
+| sector spare gates | about 1.5% | 420 of 7 kinds, 1.37% |
+| sector spare reach | at most 150 um | 149.3 um |
+| sector decap | at least 50% of free sites | 74.8% |
+| sector scan chains | at most 500 flops | 8 chains of at most 368 |
+| clock slew against a clock-path limit | the SDC's | neither SDC sets one (sector worst 123 ps slow) |
+| top spare gates, decap | as the sector | none yet (fails) |
+| top scan chains | at most 500 flops | 0 to 31 pass through the sectors with at most 368; 32 to 39 reach no flop (fails) |
+| flat setup and hold WNS | at least 0 | setup -27.7 ns, hold -35.7 ns at the slow corner (fails, unbuffered top clock and reset nets) |
+| flat skew, top port registers to each sector | at most 300 ps | 23 to 42 ns (fails, no clock tree at the top) |
+| TopMetal2 spacing | 0 places under 5 um | 0 on the stream of build/jtf_top/4_groute.odb (35 pairs at exactly 5.0 um) |
+
+The top's figures wait for its clock tree, spares, decap, chains and routing.
+
+Every check fails on its bad inputs (`make check-phys-cases`):
+
+| check | bad input | fails on |
+|---|---|---|
+| flat timing | the top's SPEF without the net of bist_fail[0] (phys_flat_drop_net.py) | a loaded driver without parasitics |
+| flat timing | no sector SPEF | the input that cannot be read |
+| layout targets | the sector database with its decap removed, one mux2 spare left, a spare input cut, chain 2 broken at its first flop, the busiest clock leaf made sg13g2_buf_1 and the start utilization set to 40% (phys_layout_bad_database.tcl), read with a clock-path slew limit of 20 ps (phys_clock_slew_bad.sdc) | each of those eight figures |
+| TopMetal2 spacing | a GDS with two 10 um straps 4 um apart over 100 um beside three pairs that keep the rule (phys_tm2_spacing_bad.py) | exactly that one pair |
