@@ -10,6 +10,12 @@ gds = "build/jtf_sector/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the sector's own ports (halo, map beats, load_ready, BIST pins and fail bits) driven directly
+[[extra_bench]]
+top = "jtf_sector_tb"
+files = ["tb/jtf_sector_tb.sv"]
+plusargs = ["+test=sector +load_rules", "+test=sector +seed=2 +load_rules"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jtf_sector.sdc"]
