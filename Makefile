@@ -163,10 +163,6 @@ sector-early: $(SECTOR_B)/3_place.odb
 
 -include flow/jtf_sector/route.mk
 
-.PHONY: signoff
-signoff:
-	@echo "make signoff is not wired yet: the routed sector and the top level do not exist"
-	@false
 
 # a script of one's own in the sector's environment: make sector-run SCRIPT=file.tcl
 .PHONY: sector-run
@@ -178,8 +174,31 @@ clean-sector:
 	rm -rf $(SECTOR_B)
 
 -include flow/jtf_top/top.mk
+include scripts/sim/sim.mk
+include scripts/phys/phys.mk
 
-# continuous integration: function checks at both levels, the sector through
+# sign-off: the command's full run at each level, the sector first because the
+# top's levels check reads its verdict, then the project's own checks, each
+# of them also seen failing on its bad inputs. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-sector signoff-top signoff-own signoff-own-cases
+signoff-sector: $(SECTOR_B)/6_final.gds
+	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES)
+
+signoff-own: check-floorplan checks-sim check-phys
+signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases
+
+signoff:
+	@status=0; \
+	  for part in signoff-sector signoff-top signoff-own signoff-own-cases; do \
+	    $(MAKE) --no-print-directory $$part || { echo "$$part FAILED"; status=1; }; \
+	  done; \
+	  exit $$status
+
+# continuous integration: function checks with coverage at both levels, the sector through
 # global route with the floorplan check, and early sign-off at both levels
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 8
@@ -187,9 +206,15 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci ci-function ci-early
 ci: ci-function sector-ci ci-early
 
+# The two levels run side by side, four jobs each.
+CI_FUNCTION := lock,design,bench,coverage,mutants
 ci-function:
-	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/jtf_sector
-	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/jtf_top
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/jtf_sector.toml -j 4 --only $(CI_FUNCTION) --out $(CI_OUT)/jtf_sector > $(CI_OUT)/jtf_sector.log 2>&1 & job=$$!; \
+	  top=0; signoff run signoff/jtf_top.toml -j 4 --only $(CI_FUNCTION) --out $(CI_OUT)/jtf_top > $(CI_OUT)/jtf_top.log 2>&1 || top=$$?; \
+	  sector=0; wait $$job || sector=$$?; \
+	  cat $(CI_OUT)/jtf_sector.log $(CI_OUT)/jtf_top.log; \
+	  [ $$sector = 0 ] && [ $$top = 0 ]
 
 ci-early: $(SECTOR_B)/3_place.odb $(SECTOR_B)/views/jtf_sector.lef top-synth
 	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_CORES) --early $(SECTOR_B)/3_place.odb --out $(CI_OUT)/jtf_sector_early
