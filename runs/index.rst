@@ -53,3 +53,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - not run
      - 15,910 cells of its own, 2,117 flops
+   * - top congestion and route (top-route)
+     - working tree
+     - global route; detailed route not finished
+     - -0.033 placed, -0.947 at global route
+     - -0.033 placed, -25.3 at global route
+     - -0.001 at global route
+     - 0
+     - not run
+     - 3,268.8 x 3,394.9 um die, cluster region 49.1%
+   * - sector route, ECO and trial sign-off (sector-route)
+     - 45a00a3 and uncommitted stage scripts
+     - detailed route, ECO running
+     - +0.098 routed, extracted
+     - 0
+     - +0.043 routed, extracted
+     - 0
+     - 0 (router)
+     - 1,449.6 x 1,447.7 um die, 49.42%

@@ -96,3 +96,17 @@ fit the vertical channel. The cause sits in the RTL, where places 4 to 7 go
 from the E14 lanes straight into the candidate register; registering the
 lanes in one of the two spare latency cycles, or a shallower E14, is the
 next change. Run-to-run repair results moved by about 0.2 ns.
+
+The overflow of that later run was traced to its nets (the record Top
+congestion and route). Most of it was not map wiring that the vertical
+channel could not hold: the router had pushed into the sectors the
+pass-through and map segments around repeater clusters, the scan, BIST and
+load nets of the east sectors, whose cells the placement script had put into
+the control block, and the lanes of sector 2, which climbed the vertical
+channel because the south strip over the cluster finder was full. With the
+cluster finder's region sized for 49% after repair, those cells placed by
+their pins, sector 2's lane registers in the east strip's south corner, the
+channel mouth kept clear and the vertical layers of the channel column given
+their full capacity, the placed top routed globally without overflow on the
+same die, at a placed WNS of -0.033 ns (build/jtf_top_c4, RTL with the E14
+lanes registered).

@@ -2,19 +2,25 @@ include = "signoff/jtf_top.limits.toml"
 design = "design.json"
 patience = 6
 
+# build folders: -D top_build=... and -D sector_views=... for a trial build
+[vars]
+top_build = "build/jtf_top"
+sector_views = "build/jtf_sector/views"
+sector_gds = "build/jtf_sector/6_final.gds"
+
 [files]
-synth = "build/jtf_top/1_synth.v"
-odb = "build/jtf_top/6_final.odb"
-gds = "build/jtf_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "jtf_sector"
-lef = "build/jtf_sector/views/jtf_sector.lef"
-gds = "build/jtf_sector/6_final.gds"
-lib = { slow = "build/jtf_sector/views/jtf_sector_slow.lib", typical = "build/jtf_sector/views/jtf_sector_typ.lib", fast = "build/jtf_sector/views/jtf_sector_fast.lib" }
+lef = "$sector_views/jtf_sector.lef"
+gds = "$sector_gds"
+lib = { slow = "$sector_views/jtf_sector_slow.lib", typical = "$sector_views/jtf_sector_typ.lib", fast = "$sector_views/jtf_sector_fast.lib" }
 
 [[mode]]
 name = "func"

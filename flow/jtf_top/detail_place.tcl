@@ -9,8 +9,10 @@ set_max_transition $repair_slew [current_design]
 set block [ord::get_db_block]
 set places [dict create]
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  dict set places [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set boxes [$region getBoundaries]
+  dict set places [$region getName] [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
@@ -72,6 +74,8 @@ repair_timing -setup -repair_tns 100 -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # utilization of each strip, block and channel, by cell centres
 set core [$block getCoreArea]

@@ -97,9 +97,12 @@ foreach strip {west east cluster} {
 }
 # The lanes of the two east sectors leave the west strip at its ends, so
 # that they run east in the north and south strips and keep the horizontal
-# channel for the pass-through bus: their registers and input buffers stand
-# in the strip's corners, by their pins. A west cell belongs to the sector
-# that its output cone reaches through the west cells.
+# channel for the pass-through bus: their input buffers stand in the strip's
+# corners, by their pins. The registers of sector 1's lanes stay there too.
+# Those of sector 2 stand in the east strip's south corner, so that the
+# lanes cross the south strip at its foot, where the router has no shorter
+# way up the vertical channel, whose tracks the maps need. A west cell
+# belongs to the sector that its output cone reaches through the west cells.
 proc sector_of {inst depth} {
   upvar assigned assigned
   set reached {}
@@ -136,6 +139,9 @@ foreach inst [$block getInsts] {
     dict set assigned $name west_north
   } elseif {$sides eq "se"} {
     dict set assigned $name west_south
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set assigned $name east_south
+    }
   }
 }
 
@@ -153,28 +159,81 @@ foreach inst [$block getInsts] {
   }
 }
 
-set area [dict create west 0 west_north 0 west_south 0 east 0 cluster 0 control 0]
-set cells [dict create west 0 west_north 0 west_south 0 east 0 cluster 0 control 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set name [$inst getName]
+# The control block takes the registers of the control units and their
+# logic. A cell that none of the strips claims (port buffers of the scan and
+# test pins, logic between the units and the sectors) goes to the strip
+# nearest the middle of the ports and sector pins that it joins, rather than
+# to a strip that neither end is in.
+set control_nets {}
+foreach cell [all_registers -cells] {
+  if {![string match u_control.* [get_full_name $cell]]} continue
+  set name [[sta::sta_to_db_inst $cell] getName]
   if {![dict exists $assigned $name]} {
     dict set assigned $name control
   }
-  set strip [dict get $assigned $name]
-  dict incr cells $strip
-  dict set area $strip [expr {[dict get $area $strip] + double([$master getWidth]) * [$master getHeight]}]
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend control_nets $net
+    }
+  }
+}
+foreach name [cone $control_nets backward] {
+  set inst [[sta::sta_to_db_inst [get_cells $name]] getName]
+  if {![dict exists $assigned $inst]} {
+    dict set assigned $inst control
+  }
 }
 
+proc fixed_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} continue
+      set box [$other getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set nearest {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $assigned [$inst getName]]} continue
+  dict set assigned [$inst getName] control
+  lappend nearest $inst
+}
+
+set area [dict create west 0 west_north 0 west_south 0 east 0 east_south 0 cluster 0 control 0]
+set cells [dict create west 0 west_north 0 west_south 0 east 0 east_south 0 cluster 0 control 0]
+set nearest_count 0
+
 # Strips around the sectors, as placement regions. The cluster block is as
-# wide as its cells need at the fill of the strips, centred on the vertical
+# wide as its cells need at the cluster density, centred on the vertical
 # channel. The north strip east of its corner, the south strip east of the
 # cluster block and the channels hold no region: they take only the buffers
 # that repair puts on the nets passing through them.
 set channel_x [expr {([lindex [dict get $outlines sw] 2] + [lindex [dict get $outlines se] 0]) / 2}]
 set south_top [expr {$south_edge - $gap}]
-set cluster_width [expr {[dict get $area cluster] / $strip_density / ($south_top - [$core yMin])}]
+set cluster_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [dict get $assigned [$inst getName]] eq "cluster"} {
+    set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set cluster_width [expr {$cluster_area / $cluster_density / ($south_top - [$core yMin])}]
 set cluster_west [expr {max([$core xMin], round($channel_x - $cluster_width / 2))}]
 set cluster_east [expr {min([$core xMax], round($channel_x + $cluster_width / 2))}]
 set strips [dict create \
@@ -182,6 +241,7 @@ set strips [dict create \
   west_north [list [$core xMin] [expr {$north_edge + $gap}] [expr {$west_edge - $gap}] [$core yMax]] \
   west_south [list [$core xMin] [$core yMin] [expr {$west_edge - $gap}] $south_top] \
   east [list [expr {$east_edge + $gap}] $south_edge [$core xMax] $north_edge] \
+  east_south [list [expr {$east_edge + $gap}] [$core yMin] [$core xMax] $south_top] \
   cluster [list $cluster_west [$core yMin] $cluster_east $south_top] \
   control [list $west_edge [$core yMin] [expr {$cluster_west - $gap}] $south_top]]
 
@@ -200,10 +260,51 @@ dict for {strip box} $strips {
     [on_grid $x1 [$core xMin] $site_width 0] [on_grid $y1 [$core yMin] $site_height 0]]
 }
 
+foreach inst $nearest {
+  set centre [fixed_centre $inst]
+  if {![llength $centre]} continue
+  lassign $centre x y
+  set best ""
+  dict for {strip box} $strips {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $strip
+      set best_distance $distance
+    }
+  }
+  dict set assigned [$inst getName] $best
+  incr nearest_count
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set strip [dict get $assigned [$inst getName]]
+  dict incr cells $strip
+  dict set area $strip [expr {[dict get $area $strip] + double([$master getWidth]) * [$master getHeight]}]
+}
+
+# The four map buses turn out of the vertical channel into the cluster
+# block: the rows below the channel's mouth take no cells in global
+# placement, so that the buses find horizontal tracks there. The region
+# keeps three boxes around that space.
+lassign [dict get $strips cluster] x0 y0 x1 y1
+set mouth_west [on_grid [expr {[lindex [dict get $outlines sw] 2] - [ord::microns_to_dbu $mouth_width]}] [$core xMin] $site_width 0]
+set mouth_east [on_grid [expr {[lindex [dict get $outlines se] 0] + [ord::microns_to_dbu $mouth_width]}] [$core xMin] $site_width 1]
+set mouth_south [on_grid [expr {$y1 - [ord::microns_to_dbu $mouth_depth]}] [$core yMin] $site_height 0]
+set boxes [dict create]
+dict for {strip box} $strips {
+  dict set boxes $strip [list $box]
+}
+dict set boxes cluster [list [list $x0 $y0 $mouth_west $y1] [list $mouth_east $y0 $x1 $y1] \
+  [list $mouth_west $y0 $mouth_east $mouth_south]]
+
 set report [open $::env(BUILD_DIR)/reports/3_1_strips.txt w]
-foreach strip {west west_north west_south east cluster control} {
+foreach strip {west west_north west_south east east_south cluster control} {
   set region [odb::dbRegion_create $block $strip]
-  odb::dbBox_create $region {*}[dict get $strips $strip]
+  foreach box [dict get $boxes $strip] {
+    odb::dbBox_create $region {*}$box
+  }
   dict set groups $strip [odb::dbGroup_create $region $strip]
   lassign [dict get $strips $strip] x0 y0 x1 y1
   set strip_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
@@ -212,11 +313,15 @@ foreach strip {west west_north west_south east cluster control} {
     [expr {100.0 * [dict get $area $strip] / $strip_area}] \
     [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }
-close $report
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   [dict get $groups [dict get $assigned [$inst getName]]] addInst $inst
 }
+puts $report "placed by their ports and sector pins: $nearest_count cells"
+puts $report [format "mouth    x %.1f to %.1f, y %.1f to %.1f" [ord::dbu_to_microns $mouth_west] \
+  [ord::dbu_to_microns $mouth_east] [ord::dbu_to_microns $mouth_south] [ord::dbu_to_microns $y1]]
+
+close $report
 
 # Placement is wirelength-driven: its timing-driven mode repairs the
 # high-fanout test nets inside the placer and then diverges. Those nets are

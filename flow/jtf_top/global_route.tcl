@@ -1,11 +1,10 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routing.tcl
 load_design $::env(BUILD_DIR)/3_2_place.odb
 
-# Metal1 holds the cell pins and rails. Metal2 to Metal5 keep back a tenth of
-# their tracks: the channels' buses need most of the rest. The clock nets,
-# one net each before the tree is built, stay out of this trial.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.1
+# Metal1 holds the cell pins and rails. The clock nets, one net each before
+# the tree is built, stay out of this trial.
+set_route_capacity
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/4_congestion.rpt -allow_congestion \
   -congestion_iterations 20 -skip_large_fanout_nets 500 -verbose
 

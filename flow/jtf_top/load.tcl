@@ -69,3 +69,4 @@ proc sector_outlines {} {
   }
   return $outlines
 }
+

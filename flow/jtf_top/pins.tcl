@@ -47,11 +47,18 @@ pin_group right [expr {$south_y + 100}] [expr {$south_y + 400}] [concat [bus can
 
 # South: scan chains beside the sectors they reach; JTAG, test controls and
 # the AHB-Lite port west of the cluster block, beside the control logic.
-pin_group bottom 200 600 [concat [bus scan_in 24 31] [bus scan_out 24 31] [bus scan_in 0 7] [bus scan_out 0 7]]
-pin_group bottom 620 820 [concat {tck trst_n tms tdi tdo test_mode scan_en} [bus scan_in 32 39] [bus scan_out 32 39]]
-pin_group bottom 840 1140 \
-  [concat {fab_clk fab_rst_n ahb_hsel ahb_hready ahb_hwrite} [bus ahb_htrans 0 1] [bus ahb_hsize 0 2] \
-    [bus ahb_haddr 0 16] [bus ahb_hwdata 0 31] {ahb_hreadyout ahb_hresp} [bus ahb_hrdata 0 31]]
+pin_group bottom 100 380 [concat [bus scan_in 24 31] [bus scan_out 24 31] [bus scan_in 0 7] [bus scan_out 0 7]]
+pin_group bottom 400 650 [concat {tck trst_n tms tdi tdo test_mode scan_en} [bus scan_in 32 39] [bus scan_out 32 39]]
+
+# The AHB-Lite pins stand ten tracks apart from 670 um on: packed as a group,
+# three or more shared a gcell at the edge, which holds two vertical routes.
+set ahb_pins [concat {fab_clk fab_rst_n ahb_hsel ahb_hready ahb_hwrite} [bus ahb_htrans 0 1] [bus ahb_hsize 0 2] \
+  [bus ahb_haddr 0 16] [bus ahb_hwdata 0 31] {ahb_hreadyout ahb_hresp} [bus ahb_hrdata 0 31]]
+set x 670.08
+foreach name $ahb_pins {
+  place_pin -pin_name $name -layer Metal2 -location [list $x 0.36] -pin_size {0.20 0.72}
+  set x [expr {$x + 10 * $x_pitch}]
+}
 pin_group bottom [expr {$die_width - 600}] [expr {$die_width - 200}] \
   [concat [bus scan_in 8 15] [bus scan_out 8 15] [bus scan_in 16 23] [bus scan_out 16 23]]
 

@@ -28,3 +28,9 @@ set channel_strap_spacing 2.0
 set place_density 0.55
 set strip_density 0.60
 set repair_slew 0.75
+
+# The cluster block is wire-bound: at 74% its rows overflowed the router on
+# every layer, so it is sized for about half that before repair.
+set cluster_density 0.40
+set mouth_width 150.0
+set mouth_depth 90.0

@@ -97,13 +97,59 @@ $(eval $(call top_stage,pins,pins.tcl,$(TOP_BUILD)/2_2_macros.odb,2_3_pins.odb))
 $(eval $(call top_stage,scan,scan_replace.tcl,$(TOP_BUILD)/2_3_pins.odb,2_4_scan.odb))
 $(eval $(call top_stage,pdn,pdn.tcl,$(TOP_BUILD)/2_4_scan.odb,2_5_pdn.odb))
 $(eval $(call top_stage,gpl,global_place.tcl,$(TOP_BUILD)/2_5_pdn.odb,3_1_gpl.odb))
-$(eval $(call top_stage,dpl,detail_place.tcl,$(TOP_BUILD)/3_1_gpl.odb,3_2_place.odb))
+$(eval $(call top_stage,dpl,detail_place.tcl,$(TOP_BUILD)/3_1_gpl.odb $(TOP_FLOW)/scan_stitch.tcl,3_2_place.odb))
 $(eval $(call top_stage,timing,timing.tcl,$(TOP_BUILD)/3_2_place.odb,reports/3_timing.rpt))
-$(eval $(call top_stage,groute,global_route.tcl,$(TOP_BUILD)/3_2_place.odb,4_groute.odb))
+$(eval $(call top_stage,groute,global_route.tcl,$(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/routing.tcl,4_groute.odb))
 $(eval $(call top_stage,picture,picture.tcl,$(TOP_BUILD)/3_2_place.odb,jtf_top_placed.png))
 
 .PHONY: top-place
 top-place: top-timing top-groute top-picture
+
+# clock trees, spares, routing, fill and the ECO round
+$(eval $(call top_stage,cts,cts.tcl,$(TOP_BUILD)/3_2_place.odb,4_1_cts.odb))
+$(eval $(call top_stage,spares,spares.tcl,$(TOP_BUILD)/4_1_cts.odb,4_2_spares.odb))
+$(eval $(call top_stage,route_global,global_route_final.tcl,$(TOP_BUILD)/4_2_spares.odb $(TOP_FLOW)/routing.tcl,5_1_groute.odb))
+$(eval $(call top_stage,route,detail_route.tcl,$(TOP_BUILD)/5_1_groute.odb $(TOP_FLOW)/routing.tcl,5_2_route.odb))
+$(eval $(call top_stage,fill,finish.tcl,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/routing.tcl,6_1_fill.odb))
+
+# Extraction drops the router's patches, so it runs in a session of its own
+# on a database that is not written back.
+define top_extract
+$(TOP_BUILD)/stamps/extract_$(1): FORCE $(TOP_BUILD)/$(1).odb
+	$$(call top_stamp,$(TOP_BUILD)/$(1).odb $(TOP_FLOW)/extract.tcl $(TOP_COMMON),extract_$(1))
+
+$(TOP_BUILD)/$(1).spef: $(TOP_BUILD)/stamps/extract_$(1)
+	@echo "openroad extract.tcl -> $(1).spef"
+	@cd $(TOP_BUILD) && env $(TOP_ENV) EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	  $(abspath $(TOP_FLOW)/extract.tcl) > $(abspath $(TOP_BUILD))/logs/$(1)_extract.log 2>&1 \
+	  || { tail -30 $(abspath $(TOP_BUILD))/logs/$(1)_extract.log; exit 1; }
+endef
+$(eval $(call top_extract,6_1_fill))
+$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl,6_final.odb))
+$(eval $(call top_extract,6_final))
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+	@test -f $@
+
+# top GDS, and the merged GDS with the sectors' layout and the kit's fill
+TOP_SECTOR_GDS ?= build/jtf_sector/6_final.gds
+TOP_GDS_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(TOP_PLATFORM_DIR) TECH_LEF=$(TOP_TECH_LEF) SC_LEF=$(TOP_SC_LEF) \
+  SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_GDS=$(abspath $(TOP_SECTOR_GDS)) \
+  STD_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(TOP_BUILD)/stamps/gds: FORCE $(TOP_BUILD)/6_final.def $(TOP_SECTOR_GDS)
+	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_SECTOR_GDS) $(TOP_FLOW)/gds.py,gds)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
+	@echo "klayout gds.py -> 6_top.gds 6_final.gds"
+	@cd $(TOP_BUILD) && env $(TOP_GDS_ENV) $(KLAYOUT) -b -r $(abspath $(TOP_FLOW)/gds.py) \
+	  -rd def_file=6_final.def -rd top_file=6_top.gds -rd gds_file=6_final.gds > logs/6_gds.log 2>&1 \
+	  || { tail -30 logs/6_gds.log; exit 1; }
+	@grep -E "^(GDS|figure)" $(TOP_BUILD)/logs/6_gds.log || true
+
+.PHONY: top-final top-gds
+top-final: $(TOP_BUILD)/6_final.spef
+top-gds: $(TOP_BUILD)/6_final.gds
 
 .PHONY: top-early
 top-early: $(TOP_BUILD)/3_2_place.odb

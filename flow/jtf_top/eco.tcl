@@ -1,0 +1,93 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routing.tcl
+set ::SDC_SCAN_FREE 1
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/6_1_fill.odb
+# test_mode low after the tree, as in the clock tree stage
+set_case_analysis 0 [get_ports test_mode]
+set block [ord::get_db_block]
+set_route_capacity
+
+proc timing_line {label} {
+  set line $label
+  foreach corner {slow fast} {
+    append line [format "; %s setup %.3f (%.3f) hold %.3f (%.3f)" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  return $line
+}
+
+# timing on the extracted routed database
+read_spef -corner slow $::env(BUILD_DIR)/6_1_fill.spef
+read_spef -corner fast $::env(BUILD_DIR)/6_1_fill.spef
+set report [open $::env(BUILD_DIR)/reports/6_eco.txt w]
+puts $report [timing_line "before the ECO"]
+
+# ECO round
+# Hold and setup misses that remain on extracted wires are repaired on the
+# routed database. Only the cells that the repair adds or changes move, and
+# only their nets are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+set worst_setup [sta::worst_slack -corner slow -max]
+set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 5
+  repair_timing -hold -hold_margin $eco_hold_margin
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+      }
+      if {[dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  puts $report "nets routed again [dict size $touched]"
+} else {
+  puts $report "no misses: the database is unchanged"
+}
+puts $report "router violations [drt::detailed_route_num_drvs]"
+puts $report "antenna violations [check_antennas -report_file $::env(BUILD_DIR)/reports/6_antennas.rpt]"
+close $report
+
+# The database, DEF and netlist; the final extraction runs on them in a
+# session of its own.
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routing.tcl
+set ::SDC_SCAN_FREE 1
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/4_2_spares.odb
+# test_mode low after the tree, as in the clock tree stage
+set_case_analysis 0 [get_ports test_mode]
+set_max_transition $repair_slew [current_design]
+set block [ord::get_db_block]
+
+set_route_capacity
+
+proc route_overflow {text} {
+  set overflow -1
+  foreach line [split $text "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+      set overflow $total
+    }
+  }
+  return $overflow
+}
+
+# repair on routed lengths
+utl::teeStringBegin
+global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_first.rpt \
+  -allow_congestion -verbose
+set first_overflow [route_overflow [utl::teeStringEnd]]
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns 0 -max_passes 5
+repair_timing -hold -hold_margin $route_hold_margin
+move_off_sectors
+detailed_placement
+
+# antenna diodes at the sectors
+# The sector's abstract carries no antenna figures, so a net that crosses
+# its edge is unprotected as far as the checker knows. Every sector input
+# gets a diode just outside its pin, and every gate that a sector drives a
+# diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  upvar diode_master diode_master diodes diodes block block
+  set diode [odb::dbInst_create $block $diode_master antenna_sector_$diodes]
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {$load eq $iterm || ![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+        lassign [$gate getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "sector antenna diodes: $diodes"
+global_connect
+move_off_sectors
+detailed_placement
+check_placement -verbose
+
+# final global route
+utl::teeStringBegin
+global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion.rpt \
+  -allow_congestion -verbose
+set overflow [route_overflow [utl::teeStringEnd]]
+
+# The new routes differ from the first, so the repair looks again, with
+# the routes kept and only the changed nets routed anew.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns 0 -max_passes 5
+move_off_sectors
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_final.rpt
+set incremental_overflow [route_overflow [utl::teeStringEnd]]
+if {$incremental_overflow >= 0} {
+  set overflow $incremental_overflow
+}
+estimate_parasitics -global_routing
+
+set report $::env(BUILD_DIR)/reports/5_1_groute.txt
+set channel [open $report w]
+puts $channel "overflow before repair $first_overflow, after repair and diodes $overflow"
+puts $channel "sector antenna diodes $diodes"
+foreach corner {slow fast} {
+  puts $channel [format "%s: worst setup slack %.3f ns, total %.3f ns; worst hold slack %.3f ns, total %.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $channel
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $::env(BUILD_DIR)/reports/5_1_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 3 > $::env(BUILD_DIR)/reports/5_1_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD_DIR)/reports/5_1_electrical.rpt
+
+write_db $::env(BUILD_DIR)/5_1_groute.odb
+if {$overflow != 0} {
+  error "global route overflow $overflow (reports/5_1_congestion.rpt)"
+}

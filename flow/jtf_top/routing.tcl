@@ -1,0 +1,35 @@
+# routing: a tenth of each layer kept back, but none of the vertical layers
+# inside the vertical channel and its two ends
+set route_adjustments {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.1}
+set route_strip_adjustment 0.1
+set route_slew_margin 30
+set route_cap_margin 20
+set route_setup_margin 0.05
+set route_hold_margin 0.10
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_hold_margin 0.02
+
+# Routing layers and their capacity. The vertical channel's buses need every
+# Metal2 and Metal4 track there and where they leave it at its ends, and
+# straight bus wires route at full use, so only the die west and east of
+# the channel keeps back a share of the vertical layers.
+proc set_route_capacity {} {
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set outlines [sector_outlines]
+  lassign [dict get $outlines sw] - - column_end -
+  lassign [dict get $outlines ne] east_edge - - -
+  set boxes [list \
+    [list [$die xMin] [$die yMin] $column_end [$die yMax]] \
+    [list $east_edge [$die yMin] [$die xMax] [$die yMax]]]
+  foreach box $boxes {
+    set microns [lmap value $box {ord::dbu_to_microns $value}]
+    foreach layer {Metal2 Metal4} {
+      set_global_routing_region_adjustment $microns -layer $layer -adjustment $::route_strip_adjustment
+    }
+  }
+}

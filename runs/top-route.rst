@@ -1,0 +1,220 @@
+Top congestion and route
+========================
+
+The placed top of the last placement record could not be routed: its global
+route ended with 10,244 overflows, 10,159 of them inside the sector outlines,
+where the obstruction of the sector's abstract leaves no capacity. The router
+had pushed there what did not fit elsewhere. A trace of the 659 nets with
+overflow back to their drivers and loads gave the causes.
+
+- 242 segments of the pass-through bus and 219 of the map buses, which the
+  router led around the repeater clusters in the channels.
+- 70 scan chain nets, 12 BIST fail nets and the load ports of sectors 1 and
+  2, whose port buffers and logic the placement script had put into the
+  control block west of the cluster finder, far from both their pins and
+  the sectors. Each of them crossed the vertical channel twice.
+- 86 lanes of sectors 1 and 2, which took the channels because the south
+  strip over the cluster finder was full.
+- The cluster finder itself, 13,964 cells at 73% utilization, where the
+  demand on the vertical layers reached twice the capacity in places.
+
+A demand map of the global route guides showed the vertical channel south of
+the south sectors' map pins at 1.13 times its capacity on average, the cluster
+finder's region at 0.89 (up to 2.3) on Metal2 and Metal4, and the channel
+mouth above it at 1.08 on the horizontal layers.
+
+Fixes
+-----
+
+The die, the channels, the sector orientations and the supply taps are
+unchanged: the requirements hold the channels to 60 um, so the vertical
+channel could not be widened, and its 250 vertical tracks carry the 176 map
+wires with room once nothing else uses them.
+
+- The cluster finder's region is sized at 40% before repair (49% after it),
+  1,902 um wide on the south strip and centred on the vertical channel. The
+  control block keeps the 520 um west of it.
+- The control block now holds only the control units' registers and their
+  input logic. A cell that no strip claims goes to the strip nearest the
+  middle of the ports and sector pins that it joins, so that the scan, test
+  and BIST nets of the east sectors stay in the east strip.
+- The registers of sector 2's lanes stand in the east strip's south corner.
+  The lanes then cross the south strip at its foot, from the west pins to
+  those registers, where no way up the vertical channel is shorter.
+- The rows below the vertical channel's mouth (360 x 90 um) take no cells in
+  global placement, so that the map buses turn into the south strip there.
+- The global route keeps back a tenth of Metal2 and Metal4 only west and east
+  of the vertical channel. Inside it and at its two ends every vertical track
+  counts: at a tenth there, the mouth's gcells ran out by 132 routes.
+- The AHB-Lite pins stand ten Metal2 tracks apart. Packed as a group, three
+  shared a gcell at the die edge, which holds two vertical routes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - cluster region
+     - channel use, V (M2 / M4)
+   * - last placement (build/jtf_top)
+     - -0.704
+     - -12.00
+     - not run
+     - 10,244
+     - 74.5%
+     - 83% / 82%
+   * - cluster region 40%, control by registers (c1)
+     - +0.032
+     - 0
+     - not run
+     - 3,161
+     - 40% before repair
+     - 83% / 79%
+   * - lanes of sector 2 east, mouth kept clear (c2)
+     - +0.028
+     - 0
+     - not run
+     - 132
+     - 49.1%
+     - 82% / 71%
+   * - no adjustment in the channel column (c3)
+     - +0.022
+     - 0
+     - not run
+     - 5
+     - 48.9%
+     - 82% / 69%
+   * - AHB-Lite pins spread (c4)
+     - -0.033
+     - -0.033
+     - not run
+     - 0
+     - 49.1%
+     - 81% / 66%
+
+Runs c1 and c2 were synthesized from the RTL before the E14 lanes were
+registered, c3 and c4 from the RTL with them (15,910 cells). The slack is
+placed timing at the slow corner with ideal clocks, from the flow's
+reports/3_timing.rpt.
+
+The router's final report of c4 at placement::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          563524        123609           21.94%             0 /  0 /  0
+  Total          2654303        513838           19.36%             0 /  0 /  0
+
+and the channels::
+
+  channel     layer   tracks  used(max)  used(mean)  share(max)
+  horizontal  Metal3     142        120       105.7         85%
+  horizontal  Metal5     142         92        71.8         65%
+  vertical    Metal2     125        101        64.5         81%
+  vertical    Metal4     125         83        36.5         66%
+
+Clock tree, spares and route
+----------------------------
+
+The stages after placement run on c4 (build/jtf_top_c4) with the trial copy
+of the placed sector's views (LEF and Liberty written at commit 9e34d1b) and
+the sector GDS of the trial route build/jtf_sector_route_dr1.
+
+core_clk runs as a trunk from the west pin along the horizontal channel to
+the crossing of the channels, where it splits north and south to one buffer
+beside each sector's clock pin. Three taps feed the tree builder's trees for
+the top's own registers: the west strip from the first trunk buffer, the
+east strip from a branch along the horizontal channel, and the south strip
+from a branch down the vertical channel to its mouth. fab_clk and tck get
+trees of their own. The views give the sectors no clock latency (their
+clock tree path arc is zero), so the balance aims the sector pins at the
+registers' mean arrival.
+
+.. list-table:: Clock arrival after the tree, slow corner (reports/4_1_clock.txt)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - arrival (ns)
+   * - west tap
+     - 282
+     - 3.848 to 4.174
+   * - east tap
+     - 160
+     - 3.858 to 3.891
+   * - south tap
+     - 1,529
+     - 3.815 to 4.071
+   * - sector clock pins
+     - 4
+     - 4.108 to 4.284
+
+The views load each sector's clock pin with every register clock pin of the
+placed sector, 8.25 pF. The buffer beside the pin (sg13g2_buf_16, a limit of
+4.8 pF) gives it a slew of 3.9 ns and 2.3 ns of delay, so the sector pins
+arrive late however the trunk is built. The balance adds 1.0 ns of delay at
+the taps, its limit, and leaves the sectors 0.2 to 0.4 ns late. The routed
+sector's views, with a buffer at its clock pin, remove this. Before those
+views the paths that start at a sector carry it (0.93 ns of setup skew on
+the worst of them).
+
+Spare gates (reports/4_2_spares.txt)::
+
+  spare clusters 48, spare gates 336 of 23104 instances (1.45%)
+  farthest flop from a spare of some kind 146.6 um (Manhattan), limit 150.0 um
+
+The global route of the final stage (reports/5_1_groute.txt) ran on the
+database with the trees, hold buffers, spares and 1,977 sector diodes, and
+again after the repair on routed lengths::
+
+  overflow before repair 0, after repair and diodes 0
+  slow: worst setup slack -0.947 ns, total -25.304 ns; worst hold slack 0.001 ns, total 0.000 ns
+  fast: worst setup slack 2.319 ns, total 0.000 ns; worst hold slack -0.001 ns, total -0.001 ns
+
+Every one of the 20 worst setup paths runs from a map register (E12) to the
+cluster finder's column or offset register (E13), 40 cells deep. Launch and
+capture are both on the south tap's tree, whose arrivals spread by 0.47 ns
+between those registers at the routed estimate. Decap took 89,712 cells, and
+the grid's analysis before detailed routing gave a worst static drop of
+7.5 mV (0.70%) at the slow corner.
+
+Open items
+----------
+
+- The sector clock pins: 3.9 to 4.1 ns of slew, against the Liberty limit of
+  2.5 ns, and 9.45 pF on each buffer beside them, against its limit of
+  4.8 pF. Both come from the views of the placed sector, whose clock pin
+  carries every register's clock pin. Views of the routed sector, with its
+  root buffer at the pin, are needed; the top is then run again from the
+  clock tree on.
+- The tck tree's root buffer drives 16 loads, against the fanout limit of 8.
+- Setup at the routed estimate: -0.947 ns (E12 to E13, skew inside the south
+  tree) and the paths that start at a sector's late clock pin.
+- The slews of the scan outputs of sectors 1 and 2 (up to 2.04 ns) exceed the
+  flow's own target of 0.75 ns, though not the Liberty limit: their port
+  buffers stand halfway between the sector pins and the ports.
+- The top's scan chains are not stitched: every scan flop takes its own
+  output, as after the scan stage.
+
+Not run
+-------
+
+Detailed routing of c4 was still running when this record was written. Its
+first pass took 41 minutes at four threads and ended with 34,022 violations,
+and the second pass had begun::
+
+  Completing 100% with 27882 violations.
+      elapsed time = 00:40:55, memory = 2524.37 (MB).
+  [INFO DRT-0199]   Number of violations = 34022.
+
+The fill, the ECO round, the extraction, the GDS of the routed top and the
+sign-off run on the final GDS had not run, so there is no DRC, LVS, antenna
+or extracted timing figure for the top yet. The GDS stage was run on a placed trial database
+(build/jtf_top_t2) only: the top GDS, the sectors' layout from the trial
+sector route and the kit's fill, Activ included, in five minutes. No figure
+here rests on the routed sector: the sector's views are those of the placed
+sector, with ideal clocks, so every slack above is an estimate.
