@@ -102,9 +102,10 @@ $(eval $(call sector_stage,groute,groute.tcl,$(SECTOR_B)/3_place.odb,4_groute.od
 
 # Timing views: one session per corner, because several loaded corners give
 # every view the slow clock-to-output.
-SECTOR_ABSTRACT_SOURCE ?= 3_place.odb
+# The views come from the final database once it exists, else from placement.
+SECTOR_ABSTRACT_SOURCE ?= $(if $(wildcard $(SECTOR_B)/6_final.odb),6_final.odb,3_place.odb)
 $(SECTOR_B)/stamps/abstract: FORCE $(SECTOR_B)/$(SECTOR_ABSTRACT_SOURCE)
-	$(call content_stamp,$(SECTOR_B)/$(SECTOR_ABSTRACT_SOURCE) $(SECTOR_FLOW)/abstract.tcl $(SECTOR_COMMON_TCL) $(SECTOR_SDC),$(SECTOR_ABSTRACT_SOURCE))
+	$(call content_stamp,$(SECTOR_B)/$(SECTOR_ABSTRACT_SOURCE) $(SECTOR_FLOW)/abstract.tcl $(SECTOR_FLOW)/extract.tcl $(SECTOR_COMMON_TCL) $(SECTOR_SDC),$(SECTOR_ABSTRACT_SOURCE))
 
 $(SECTOR_B)/views/jtf_sector.lef: $(SECTOR_B)/stamps/abstract
 	@mkdir -p $(SECTOR_B)/logs $(SECTOR_B)/views

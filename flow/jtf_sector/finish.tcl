@@ -1,8 +1,9 @@
 source $::env(COMMON_DIR)/jtf.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/measure.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
-jtf_open 5_route.odb
+jtf_open 5_2_eco.odb
 set ::clock_tree_built 1
 jtf_read_sdc
 jtf_set_rc
@@ -54,13 +55,8 @@ write_verilog -remove_cells $physical 6_final.v
 puts "wrote 6_final.def and 6_final.v"
 
 # extracted timing
-# One nominal extraction serves both corners here; sign-off takes maximum RC
-# at the slow corner and minimum RC at the fast one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef 6_final.spef
-read_spef -corner slow 6_final.spef
-read_spef -corner fast 6_final.spef
+jtf_extract 6_final {slow fast}
+jtf_read_extracted 6_final {slow fast}
 jtf_clock_figures finish
 jtf_dout_figures finish
 jtf_timing_figures finish
@@ -69,4 +65,21 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -format full_clock_expanded > reports/finish_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > reports/finish_electrical.rpt
+foreach check {max_slew max_capacitance max_fanout} {
+  utl::teeStringBegin
+  report_check_types -$check -violators
+  jtf_figure finish ${check}_violations [regexp -all -line {\(VIOLATED\)$} [utl::teeStringEnd]]
+}
 report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+
+# Skew within the sector is judged on the tree alone, without the derates.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast

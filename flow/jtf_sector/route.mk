@@ -4,10 +4,11 @@
 
 SECTOR_ROUTE_COMMON := $(SECTOR_COMMON_TCL) $(SECTOR_SDC) $(SECTOR_FLOW)/settings.tcl $(SECTOR_FLOW)/measure.tcl
 
-# OpenROAD stages after placement: name, script, input database, output database
+# OpenROAD stages after placement: name, script, input database, output
+# database, and the further scripts that the stage reads
 define sector_route_stage
 $(SECTOR_B)/stamps/$(1): FORCE $(SECTOR_B)/$(3)
-	$$(call content_stamp,$(SECTOR_B)/$(3) $(SECTOR_FLOW)/$(2) $(SECTOR_ROUTE_COMMON),$(1))
+	$$(call content_stamp,$(SECTOR_B)/$(3) $(SECTOR_FLOW)/$(2) $(SECTOR_ROUTE_COMMON) $(5),$(1))
 
 $(SECTOR_B)/$(4): $(SECTOR_B)/stamps/$(1)
 	@mkdir -p $(SECTOR_B)/logs $(SECTOR_B)/reports
@@ -24,7 +25,8 @@ endef
 
 $(eval $(call sector_route_stage,cts,cts.tcl,3_place.odb,4_cts.odb))
 $(eval $(call sector_route_stage,route,route.tcl,4_cts.odb,5_route.odb))
-$(eval $(call sector_route_stage,finish,finish.tcl,5_route.odb,6_final.odb))
+$(eval $(call sector_route_stage,eco,eco.tcl,5_route.odb,5_2_eco.odb,$(SECTOR_FLOW)/extract.tcl))
+$(eval $(call sector_route_stage,finish,finish.tcl,5_2_eco.odb,6_final.odb,$(SECTOR_FLOW)/extract.tcl))
 
 # The DEF and the netlist come with the final database.
 $(SECTOR_B)/6_final.def $(SECTOR_B)/6_final.v: $(SECTOR_B)/6_final.odb
