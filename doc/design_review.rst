@@ -122,8 +122,10 @@ First plan
      - The SRAMs stand in one column on the west side in two facing pairs.
        Inputs enter at the channel ends on the west edge, and the other edges
        take the map, clock and halo pins.
-     - Pin-side check of the placed sector in CI, and global route overflow
-       of the trial placement. Not yet run.
+     - Pin-side check of the placed sector in CI (check-floorplan, passes),
+       and the sector's global route with 0 overflows before and after
+       repair in the main build (run record Sector clock tree, routing and
+       post-route ECO).
    * - R10
      - The north sectors' inputs had no route, and at 40 bins the vertical
        channel would carry 220 map wires on 250 tracks.
@@ -131,8 +133,10 @@ First plan
      - North inputs run through the west, north and east strips. The
        vertical channel carries only the maps and the clock trunk, and 36
        bins or more needs another path for the north maps.
-     - Top global route with the track use of each channel, in the trial
-       placement's run record. Not yet run.
+     - Top global route with the track use of each channel (run record Top
+       congestion and route): 0 overflows, the vertical channel at 81% of
+       its Metal2 and 66% of its Metal4 tracks at most, the horizontal
+       channel at 85% of Metal3 and 65% of Metal5.
    * - R11
      - The read budget left out the clock gate on A_CLK. Its 0.25 to 0.29 ns
        at the slow corner left about 0.65 ns rather than 1 ns, and alone
@@ -140,8 +144,11 @@ First plan
      - medium
      - No gate on the SRAM clock pins. About 0.9 ns is left for the A_DOUT
        wire and the clock skew to the word register.
-     - Placed-timing report of the A_DOUT to word register paths at the slow
-       corner. Not yet run.
+     - Timing of the A_DOUT to word register paths at the slow corner on
+       extracted wires of the routed sector: 0.885 ns of slack, with the SRAM
+       clock pins inside the arrival spread of their word registers (run
+       record Sector clock tree, routing and post-route ECO). Sign-off slack
+       on the final database not yet run.
    * - R12
      - The top's grid had no vertical conductor from the north and south
        taps. Current from the middle north tap ran 1,800 um along a 10 um
@@ -150,7 +157,8 @@ First plan
      - TopMetal1 straps in the strips and channels, and TopMetal1 ring sides,
        tie the TopMetal2 ring into the mesh.
      - Sign-off ir at the top with the five taps per rail as sources. Not yet
-       run.
+       run: the top is not routed to GDS. The flow's static analysis before
+       detailed routing read 7.5 mV (0.70%) at the slow corner.
    * - R13
      - The IR-drop split gave 0.6% to a sector and 1.0% to the top, while a
        sector fed at its TopMetal1 pins drops well under 0.1% and the top
@@ -158,7 +166,9 @@ First plan
      - medium
      - 1.3% at the top and 0.3% in a sector, 1.6% at the workload's power
        and 2% at 1.25 times it.
-     - Sign-off ir at both levels. Not yet run.
+     - Sign-off ir at both levels. Run only on the earlier routed sector
+       trial, where it passed against 0.3%; the top and the final sector are
+       not run yet.
 
 Later changes
 -------------
@@ -241,5 +251,5 @@ Later changes
        at one crossing every three cycles.
      - All twelve bench runs at a latency of 16 and 3 cycles a crossing,
        mutants, and the top's placement with no failing endpoint (run record
-       Top selection in two stages). The bench passes once its latency
-       constant is 16.
+       Top selection in two stages): the bench and its mutants pass in CI
+       with the specification's latency of 16.

@@ -45,7 +45,7 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - not run
      - 3,249.6 x 3,399.1 um die
    * - top selection in two stages (top-e14)
-     - c28ad79 and the E14 change
+     - 027ca35
      - placement
      - +0.009
      - 0
@@ -54,7 +54,7 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - not run
      - 15,910 cells of its own, 2,117 flops
    * - top congestion and route (top-route)
-     - working tree
+     - d5a7a8c
      - global route; detailed route not finished
      - -0.033 placed, -0.947 at global route
      - -0.033 placed, -25.3 at global route
@@ -63,8 +63,8 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - not run
      - 3,268.8 x 3,394.9 um die, cluster region 49.1%
    * - sector route, ECO and trial sign-off (sector-route)
-     - 45a00a3 and uncommitted stage scripts
-     - detailed route, ECO running
+     - 45a00a3 for the route, 19eff88 for the ECO
+     - detailed route; ECO not finished
      - +0.098 routed, extracted
      - 0
      - +0.043 routed, extracted

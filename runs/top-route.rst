@@ -197,8 +197,9 @@ Open items
 - The slews of the scan outputs of sectors 1 and 2 (up to 2.04 ns) exceed the
   flow's own target of 0.75 ns, though not the Liberty limit: their port
   buffers stand halfway between the sector pins and the ports.
-- The top's scan chains are not stitched: every scan flop takes its own
-  output, as after the scan stage.
+- c4's scan chains are not stitched: every scan flop there takes its own
+  output, as after the scan stage. The detailed placement stage now stitches
+  chains 32 to 39 (scan_stitch.tcl, below).
 
 Not run
 -------
@@ -218,3 +219,21 @@ or extracted timing figure for the top yet. The GDS stage was run on a placed tr
 sector route and the kit's fill, Activ included, in five minutes. No figure
 here rests on the routed sector: the sector's views are those of the placed
 sector, with ideal clocks, so every slack above is an estimate.
+
+Scan chains of the top
+----------------------
+
+The detailed placement stage ends by stitching the top's own 1,932 scan
+flops into chains 32 to 39. A chain holds flops of one clock and edge, since
+no lockup latch is used: each clock gets one chain and the rest go to the
+clock with the longest chains. The falling-edge flop of the TAP (tdo) leads
+the tck chain. Run build/jtf_top_scan, the same sources as c4 with the
+stitching (reports/scan_chains.txt, logs/3_2_place.log)::
+
+  top scan chains 32:core_clk:329 33:core_clk:329 34:core_clk:329 35:core_clk:329 36:core_clk:329 37:core_clk:326 38:fab_clk:82 39:tck:64
+
+Its global route after the tree, spares and diodes had 0 overflows at every
+step and read -0.991 ns setup (TNS -29.8 ns) and +0.011 ns hold at the
+routed estimate (reports/5_1_groute.txt), E12 to E13 as in c4. Its detailed
+routing had not finished when this record was written, so neither run has a
+routed database.

@@ -5,66 +5,98 @@ trigger. Every bunch crossing (three cycles of the 120.24 MHz core clock) it
 looks up up to three segments from each of four axial superlayers in pattern
 SRAMs, accumulates the roads that they fit, matches the roads on three or four
 superlayers and sends up to eight track candidates, sorted by curvature class,
-15 cycles after the crossing. The core is built in IHP SG13G2 as four sector
+16 cycles after the crossing. The core is built in IHP SG13G2 as four sector
 partitions (jtf_sector, each with four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs)
 under a top level (jtf_top) with an AHB-Lite slave for the tables, a 160-bit
 pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
 
 ![Placed jtf_top](doc/images/jtf_top_placed.png)
 
-The picture is the placed top level (3,249.6 x 3,399.1 um): the four sectors
+The picture is the placed top level (3,268.8 x 3,394.9 um): the four sectors
 as grey abstracts in ring order, the cluster finder and control in the south
 strip, the segment input and pass-through in the west and east strips, and
 the five TopMetal2 supply taps (orange). It is drawn by `make readme-picture`
-from the top placement recorded in runs/top-placement.rst.
+from the placement with the top's scan chains stitched (build/jtf_top_scan,
+sources of commit d5a7a8c).
 
 ## Targets and measured results
 
-Figures from commit 50c5719 and the runs named; slack at the slow corner
-(1.08 V, 125 C) with 5% derate and 3% setup uncertainty, before the clock tree.
+Figures from the sources of commit d5a7a8c and the runs named. Slack is at
+the slow corner (1.08 V, 125 C) with 5% derate and 3% setup uncertainty, hold
+at the fast corner. Nothing here is signed off: no level has a final
+database yet, so `signoff run` has not run in full.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.3166 ns (120.24 MHz) | met in the RTL bench at that period | bench, both levels |
-| cycles per crossing | at most 3 | 3.000 | bench run workload |
-| latency, slot 0 to cand_frame | at most 17, no spread | 15, min 15, max 15 | bench, all 12 runs |
-| bench on the RTL | every run passes | 12 of 12 at both levels | signoff --only bench |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30/30, 19/20; sector 28/30, 17/20 | signoff --only mutants |
-| coverage | 90% of lines and branches | top 98.5% and 97.7%; sector 98.5% and 97.7% | signoff --only coverage |
-| sector cells (estimate) | about 18,000 | 26,882 after synthesis (24,303 placed) | runs/sector-placement.rst |
-| top's own cells (estimate) | about 12,000 | 14,494 after synthesis | runs/top-placement.rst |
+| cycles per crossing | at most 3 | 3.000 | bench run workload, `make ci-function` |
+| latency, slot 0 to cand_frame | at most 17, no spread | 16, min 16, max 16 | bench, all 12 runs |
+| bench on the RTL | every run passes | 12 of 12 at the top, plus 2 sector runs at the sector's ports | `make ci-function` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30/30 and 19/20; sector 30/30 and 20/20 | `make ci-function` |
+| coverage | 90% of lines and branches | top 99.3% and 98.9%; sector 100% and 100% (98.5% and 97.7% by the chip bench alone) | `make ci-function` |
+| sector cells (estimate) | about 18,000 | 26,878 after synthesis | build/jtf_sector, runs/sector-route.rst |
+| top's own cells (estimate) | about 12,000 | 15,910 after synthesis | runs/top-e14.rst |
 | sector utilization at the start | 46% | 46.0% (1,440.0 x 1,440.2 um core) | runs/sector-placement.rst |
-| sector placed WNS | no worse than -0.42 ns | +0.01 ns placed, -0.26 ns after global route | runs/sector-placement.rst |
-| top placed WNS | no worse than -0.42 ns | -0.50 ns (TNS -11.1 ns) | runs/top-placement.rst |
-| scan chains | at most 500 flops | sector 8 of at most 368 | floorplan check |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 of 7 kinds (1.76%), every flop within 133.7 um | floorplan check, sector placement at 50c5719 plus the spare grid change |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | not run yet: no routed database | |
+| sector placed WNS | no worse than -0.42 ns | +0.01 ns | build/jtf_sector |
+| sector routed WNS (extracted, sign-off RC) | at least 0 | setup +0.098 ns, hold +0.043 ns, before the post-route ECO | runs/sector-route.rst |
+| sector routing | no DRC, no antenna violation | 0 and 0 after detailed routing | runs/sector-route.rst |
+| top placed WNS | no worse than -0.42 ns | -0.033 ns (TNS -0.033 ns), global route 0 overflows | runs/top-route.rst, build/jtf_top_c4 |
+| top WNS at global route after the tree | at least 0 | -0.947 ns, E12 to E13 (trial sector views) | runs/top-route.rst |
+| clock skew in a sector | at most 150 ps | 136 ps slow, 59 ps fast (routed, extracted) | runs/sector-route.rst |
+| SRAM read path (A_DOUT to word register) | positive | 0.885 ns | runs/sector-route.rst |
+| scan chains | at most 500 flops | sector 8 of at most 368; top 32 to 39 of at most 329, one clock each | build/jtf_sector, build/jtf_top_scan |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 336 (1.45%), 146.6 um | runs/sector-route.rst, runs/top-route.rst |
+| decap | at least half of the free sites | sector 71.2% | runs/sector-route.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | not run: no final database at either level | |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of
-both levels at full size (NBINS = 32), the chip-level testbench with 12 runs
-that pass on the RTL at both levels, mutants and coverage above their bars,
-the constraints of both levels for func, shift and bist (early sign-off
-passes), and a flow that places both levels on the designed floorplan at the
-real clock, with scan stitched by placement. `bash .ci/run` passed in a
-clean clone of commit 1ddbc58 with an empty HOME in 24 minutes.
+both levels at full size (NBINS = 32) with the cluster finder's selection in
+two stages, the chip-level testbench and a sector-level bench that pass on
+the RTL at both levels, mutants and coverage above their bars, the
+constraints of both levels for func, shift and bist, and a flow that places
+both levels on the designed floorplan at the real clock within 5% of the
+period, with scan stitched by placement at both levels and a global route
+without overflow at both levels. The sector is detailed-routed with no DRC
+or antenna violation. The project's own checks are written and each fails
+on its bad input.
 
 Open:
 
-- The top's placed WNS is -0.50 ns against -0.42 ns, and its global route
-  overflows (11,355) in the cluster finder's region at 73% utilization; the
-  sector meets its target with 0 to 9 overflows.
-- Cell counts are over the estimates (sector 26,882 against 18,000, top
-  14,494 against 12,000), with the function neither padded nor cut.
-- Clock trees, routing, GDS, the full `signoff run` at both levels, flat
-  timing and the project's scan, four-state, skew, decap and TopMetal2 checks
-  are not run yet, so nothing is signed off. A first clock tree and global
-  route of the sector exist as scripts (flow/jtf_sector/route.mk) and are not
-  part of the build yet.
-- Every open item stands in signoff/pending with its figure.
-- The sector's mutants leave five survivors that a sector-level bench would
-  reach (listed in tb/README.rst).
+- The sector's post-route ECO, fill, GDS and timing views from the final
+  database had not finished in the build; the ECO's repairs were proven on an
+  earlier routed trial, where sign-off's slack then passed (+0.128 ns).
+- The top's detailed routing had not finished. Its setup at global route is
+  -0.947 ns (E12 to E13), and its sector clock pins are over their slew and
+  capacitance limits until the routed sector's views replace the placed
+  ones.
+- `signoff run` in full, flat timing and the own checks on final netlists
+  have not run at either level, so nothing is signed off. RTL freeze is not
+  declared.
+- Cell counts are over the estimates (sector 26,878 against 18,000, top
+  15,910 against 12,000), with the function neither padded nor cut.
+- Every open item stands in signoff/pending with its figure. One top mutant
+  survives, and tb/README.rst gives why and the bench's other holes.
+
+## Own checks
+
+The checks of the requirements' targets that `signoff` does not measure run
+from `make signoff` after the sign-off runs. Each reads final data only, fails
+when an input is missing, and has a `-cases` target that must see it fail on
+a bad input kept in tests/cases/.
+
+| check | command | on the data run so far |
+|---|---|---|
+| scan shift through every chain, gate level | `make check-scan-shift` | sector trial netlist passes (8 chains, 2,942 flops) |
+| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top with trial sectors; the stuck cell sets fail bit 11 alone |
+| four-state reset, no unknown control output | `make check-reset-x` | passes on the sector trial and the placed top |
+| flat timing over both levels, every mode and corner | `make check-flat-timing` | not run on final data |
+| utilization, skew, spares, decap, chains, clock slew | `make check-layout-targets` | passes on the routed sector trial |
+| TopMetal2 spacing | `make check-tm2-spacing` | not run on a top GDS |
+| floorplan and scan targets of the placed sector | `make check-floorplan` | passes in CI |
+
+scripts/sim/README.md and scripts/phys/README.md give the details and the
+results on each input.
 
 ## Tools
 
@@ -79,11 +111,11 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | function checks at both levels (lock, design, bench, mutants), the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
-| `make sector-place`, `make sector-groute` | sector stages, each saving a database under build/jtf_sector |
-| `make top-place` | top stages on the sector's placed abstract, under build/jtf_top |
-| `make sector-abstract` | the sector's LEF and Liberty for each corner |
-| `make signoff` | not wired yet (see Status) |
+| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants), the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
+| `make sector-place`, `sector-groute`, `sector-cts`, `sector-route`, `sector-eco`, `sector-finish`, `sector-gds` | sector stages, each saving a database under build/jtf_sector |
+| `make sector-abstract` | the sector's LEF and a Liberty for each corner, a session each, from the final database once it exists |
+| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-gds` | top stages under build/jtf_top, through the merged GDS |
+| `make signoff` | `signoff run` in full at the sector and then the top, and the own checks with their failing cases |
 
 build/ is meant to be a link to a cache folder; every stage rebuilds when the
 content of its inputs changes.

@@ -9,8 +9,8 @@ on a bad input kept in tests/cases/ and fails unless the check fails there.
 
 | check | command | reads |
 |---|---|---|
-| flat timing | `make check-flat-timing` | both levels' layout/final.v and parasitics/CORNER.spef from the sign-off runs in build/signoff_sector and build/signoff_top (the sector's SPEF once per instance with `read_spef -path`), constraints/jtf_top.sdc in func, shift and bist, the kit's Liberty at the slow and fast corners |
-| layout targets | `make check-layout-targets` | 6_final.odb of each level, the SPEF of the sign-off run made from that database (else the flow's own, else wires estimated from placement), each level's SDC in every mode and corner |
+| flat timing | `make check-flat-timing` | both levels' layout/final.v and parasitics/CORNER.spef from the sign-off runs in build/signoff/jtf_sector and build/signoff/jtf_top (the sector's SPEF once per instance with `read_spef -path`), constraints/jtf_top.sdc in func, shift and bist, the kit's Liberty at the slow and fast corners |
+| layout targets | `make check-layout-targets` | 6_final.odb of each level, the SPEF of the sign-off run made from that database (else the flow's own, else wires estimated from placement, which the output names), each level's SDC in every mode and corner |
 | TopMetal2 spacing | `make check-tm2-spacing` | the top's 6_final.gds |
 
 Flat timing reports setup and hold WNS and TNS in each mode at both corners,
@@ -29,11 +29,11 @@ every pin of each clock tree against any `set_max_transition -clock_path` of
 the SDC. The TopMetal2 check finds every space under 5 um, along a parallel
 run of more than 50 um, that has a line wider than 5 um on one side.
 
-Until the full runs exist, flat timing reads the sector's preview run
-(build/jtf_sector_route_preview/out, made from the routed sector
-build/jtf_sector_route_dr1/6_final.odb) and a netlist and SPEF estimated from
-the top's latest database. The layout check reads that sector database and the
-top's latest database, and the TopMetal2 check a stream of the top's DEF.
+Every input is final data, and a missing one fails the check. The figures
+below were taken before the final databases existed, from the routed sector
+trial build/jtf_sector_route_dr1/6_final.odb with the SPEF of a sign-off run on
+it, and from a netlist and SPEF estimated from the top's placed database; the
+make targets no longer read such stand-ins.
 
 ### Results on the current data
 

@@ -1,0 +1,45 @@
+## Gate-level checks
+
+Three checks of the project's own simulate the gate netlists in Icarus Verilog
+with the kit's cell models and its RM_IHPSG13_1P_512x64_c2_bm_bist model. The
+cell models are copied into the check's build folder at run time, with the
+timing-check nets tied to their pins and 10 ps on every flop and latch output,
+so that a flop behind more clock buffers cannot take its neighbour's new value
+in a zero-delay simulation. A check fails when its netlist or tool is missing,
+when the simulator stops or runs past its time limit, and when it gives no
+verdict. Each has a `-cases` target that must see it fail on a bad input kept
+in tests/cases/.
+
+| check | command | what it does |
+|---|---|---|
+| scan shift | `make check-scan-shift` | traces every chain from scan_out back to scan_in through buffers, inverters, lockup latches and the sectors' chains, and requires every flop and latch on exactly one chain, scan_en on every chain flop, no clock change without a lockup latch, at most 500 flops a chain and top chain 8s+c through chain c of u_sector s; then shifts random bits through all chains at once with scan_en and test_mode high and compares each scan_out with its scan_in exactly the traced number of cycles earlier |
+| BIST | `make check-bist-gate` | releases the resets, reads MBIST_STATUS, sets the request through MBIST_CTRL and polls MBIST_STATUS until done; passes with done alone and 5,120 operations counted at the BIST port of one SRAM |
+| reset | `make check-reset-x` | starts from an unknown state, holds each reset for its minimum length and runs 200 core cycles after; no control output (cand_frame and the valid bits, ahb_hreadyout, ahb_hresp and tdo at the top; load_ready, map_frame and bist_fail in the sector) may be unknown from its domain's release on |
+
+The netlists are SIM_SECTOR_NETLIST and SIM_TOP_NETLIST, by default the final
+netlists of both levels. The top's final netlist instantiates the sectors, so
+every top-level run reads the sector's netlist for u_sector0 to u_sector3 as
+well. `make sim-top-placed-netlist` writes the top's placed netlist for runs
+before its final netlist exists.
+
+The results below were run with `make checks-sim checks-sim-cases
+SIM_SECTOR_NETLIST=build/jtf_sector_route_dr1/6_final.v
+SIM_TOP_NETLIST=build/checks_sim/jtf_top_placed.v`, because neither level's
+final netlist existed yet. The sector netlist is a routed trial with its chains
+stitched, and the top netlist was written from the placed top
+(build/jtf_top/3_2_place.odb).
+
+| check | netlists | result |
+|---|---|---|
+| scan shift, sector | routed sector trial | pass: 8 chains (7 of 368 flops, 1 of 366), all 2,942 flops on a chain, 496 shift cycles |
+| scan shift, top | placed top with the sector trial | fail: chains 0 to 31 shift correctly through the sectors, but scan_out[32] to scan_out[39] are still tied low and none of the top's own 1,932 flops is on a chain |
+| BIST | placed top with the sector trial | pass: done after 34 status reads (47.7 us), 5,120 operations, no fail bit |
+| reset, sector | routed sector trial | pass |
+| reset, top | placed top with the sector trial | pass |
+
+| case | bad input | result |
+|---|---|---|
+| scan shift | tests/cases/sim_scan_unchained_flop.v, a flop that no chain reaches | fails: h0 is on no chain |
+| scan shift | tests/cases/sim_scan_held_reset.v, a chain flop with its reset tied low | fails: chain 1 reads 0 where the pattern has 1 |
+| BIST | tests/cases/sim_bist_stuck_sram.v, bit 37 of word 165 stuck at 1 in the SRAM of superlayer 1 of u_sector2 | fails with fail bit 11 (sector 2, superlayer 1) alone set beside done |
+| reset | tests/cases/sim_reset_x_no_reset.edit, the fail flop of the superlayer 0 BIST collar with its reset pin tied high | fails: bist_fail[0] unknown after reset |
