@@ -233,9 +233,10 @@ Later changes
      - Change to the plan. The design has no clock gates, because every
        register but a few loads every cycle and the SRAM clock pins must not
        be gated. The few use enables.
-     - A check that the synthesized and final netlists hold no clock-gate
-       cell, to be added to the floorplan and scan check in CI (not yet
-       written), and the A_DOUT timing report of R11. Not yet run.
+     - The floorplan and scan check in CI finds no clock-gate cell in the
+       placed sector and fails on a copy with one added, and the A_DOUT
+       timing of R11 on the routed sector (0.885 ns). The check does not
+       read the top or the final netlists yet.
    * - C6
      - The top's placement missed setup by 0.70 ns (TNS -12.0 ns) with 46
        failing endpoints, every one in the E14 selection: 27 at cand_data

@@ -371,6 +371,19 @@ if {![dict size $kinds]} {
     $spare_count [dict size $kinds] $share $worst]
 }
 
+# no clock gates: every register loads through an enable
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+if {[llength $gates]} {
+  miss "[llength $gates] clock-gate cells, the first [lindex $gates 0]"
+} else {
+  pass "no clock-gate cell"
+}
+
 if {$misses} {
   puts "FLOORPLAN CHECK FAIL: $misses misses"
   exit 1

@@ -1,5 +1,6 @@
 # Writes a copy of the placed sector with SL1 turned to R0, so that its pins
-# face away from the channel, and a standard cell moved into an SRAM's halo.
+# face away from the channel, a standard cell moved into an SRAM's halo, and
+# a clock gate added.
 source $::env(COMMON_DIR)/jtf.tcl
 
 jtf_open 3_place.odb
@@ -18,4 +19,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_lgcp_1] bad_clock_gate]
+$gate setLocation [$box xMax] [$box yMax]
+$gate setPlacementStatus PLACED
 write_db 3_place_bad.odb
