@@ -87,7 +87,7 @@ a bad input kept in tests/cases/.
 
 | check | command | on the data run so far |
 |---|---|---|
-| scan shift through every chain, gate level | `make check-scan-shift` | sector trial netlist passes (8 chains, 2,942 flops) |
+| scan shift through every chain, gate level | `make check-scan-shift` | passes on the sector trial netlist (8 chains, 2,942 flops) and on the placed top of build/jtf_top_scan with four trial sectors (40 chains) |
 | March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top with trial sectors; the stuck cell sets fail bit 11 alone |
 | four-state reset, no unknown control output | `make check-reset-x` | passes on the sector trial and the placed top |
 | flat timing over both levels, every mode and corner | `make check-flat-timing` | not run on final data |

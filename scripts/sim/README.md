@@ -33,6 +33,7 @@ stitched, and the top netlist was written from the placed top
 |---|---|---|
 | scan shift, sector | routed sector trial | pass: 8 chains (7 of 368 flops, 1 of 366), all 2,942 flops on a chain, 496 shift cycles |
 | scan shift, top | placed top with the sector trial | fail: chains 0 to 31 shift correctly through the sectors, but scan_out[32] to scan_out[39] are still tied low and none of the top's own 1,932 flops is on a chain |
+| scan shift, top, chains stitched | placed top of build/jtf_top_scan (written by `make sim-top-placed-netlist SIM_TOP_ODB=build/jtf_top_scan/3_2_place.odb`) with the sector trial | pass: 40 chains, 496 shift cycles; chains 32 to 37 of 326 to 329 core_clk flops, 38 of 82 fab_clk flops, 39 of 64 tck flops with the falling-edge tdo flop first |
 | BIST | placed top with the sector trial | pass: done after 34 status reads (47.7 us), 5,120 operations, no fail bit |
 | reset, sector | routed sector trial | pass |
 | reset, top | placed top with the sector trial | pass |
