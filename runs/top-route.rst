@@ -237,3 +237,23 @@ step and read -0.991 ns setup (TNS -29.8 ns) and +0.011 ns hold at the
 routed estimate (reports/5_1_groute.txt), E12 to E13 as in c4. Its detailed
 routing had not finished when this record was written, so neither run has a
 routed database.
+
+Detailed routing of build/jtf_top_scan
+--------------------------------------
+
+The first pass of the detailed router took 41 minutes at four threads and
+left 36,090 violations, two fifths of them Metal2 shorts::
+
+  [INFO DRT-0199]   Number of violations = 36090.
+  Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+  Cut Spacing          0      2      0      5      0      0      0     95      0
+  Metal Spacing        0      0   4548      0    249      0    388      0    596
+  Recheck             41      0   2199      0   1694      0    984      0   1248
+  Short                0     43  14447     71   6771     13    697     40   1958
+
+The global route that it follows keeps back nothing of Metal2 and Metal4 in
+the vertical channel and a tenth elsewhere, while the cells' pin access
+takes much of Metal2 in the cluster finder's region. The next run keeps the
+full tracks only in the channel column and gives Metal2 a keep-back of about
+0.6 and Metal3 about 0.5 elsewhere, judged again at global route, before
+detailed routing starts.
