@@ -257,3 +257,10 @@ takes much of Metal2 in the cluster finder's region. The next run keeps the
 full tracks only in the channel column and gives Metal2 a keep-back of about
 0.6 and Metal3 about 0.5 elsewhere, judged again at global route, before
 detailed routing starts.
+
+A global route of build/jtf_top_scan's spares database with those layer
+keep-backs and a region adjustment of 0 over the channel column
+(build/jtf_top_gr1) warned of capacity underflow (GRT-0114) in the channel
+and was still in its overflow iterations after 30 minutes, so it was stopped
+and decided nothing. The keep-backs are better set as region adjustments
+outside the channel column, as the stage already does for its tenth.
