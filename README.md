@@ -66,7 +66,10 @@ Open:
 - The sector's post-route ECO, fill, GDS and timing views from the final
   database had not finished in the build; the ECO's repairs were proven on an
   earlier routed trial, where sign-off's slack then passed (+0.128 ns).
-- The top's detailed routing had not finished. Its setup at global route is
+- The top's detailed routing was stopped after a first pass that left
+  36,090 violations, two fifths of them Metal2 shorts; the global route
+  it follows keeps back little of Metal2, so the next run keeps back more
+  outside the vertical channel (runs/top-route.rst). Its setup at global route is
   -0.947 ns (E12 to E13), and its sector clock pins are over their slew and
   capacitance limits until the routed sector's views replace the placed
   ones.
