@@ -64,8 +64,8 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 3,268.8 x 3,394.9 um die, cluster region 49.1%
    * - sector route, ECO and trial sign-off (sector-route)
      - 45a00a3 for the route, 19eff88 for the ECO
-     - detailed route; ECO not finished
-     - +0.098 routed, extracted
+     - post-route ECO; finish stops on 2 antenna violations
+     - +0.097 after the ECO, extracted
      - 0
      - +0.043 routed, extracted
      - 0

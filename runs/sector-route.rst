@@ -107,10 +107,10 @@ Figures
      - 1 / 0
      - the ECO's extraction
    * - main build, after the ECO
-     - not finished
-     - not finished
-     - not finished
-     - 
+     - +0.097
+     - +0.043
+     - 0 / 0
+     - the ECO's extraction
 
 Two rounds closed the trial database. Its second round changed 4 cells and
 rerouted 10 nets, with no antenna round. Sign-off's timing groups on the
@@ -180,3 +180,29 @@ Open items
 - The trial's sign-off covers only the timing and placement groups, and its
   database comes from the RTL before the latest changes, so it signs off
   nothing by itself.
+
+The main build's ECO
+--------------------
+
+A second run of the ECO in the main build (19eff88) ended after one repair
+round in 4,077 s. Round 1 changed 18 cells and rerouted 33 nets, and the
+extraction after it met timing and the electrical limits, so no second round
+ran. Its three antenna rounds did not settle, and the finish stage then
+stopped on the two violations left, as it must::
+
+  figure eco wns_setup_slow_ns 0.097
+  figure eco wns_hold_fast_ns 0.043
+  figure eco slew_violations 0
+  figure eco capacitance_violations 0
+  figure eco fanout_violations 1
+  figure eco drc_violations 0
+  figure eco antenna_violations 2
+  figure eco core_clk_skew_slow_ns 0.135
+  figure eco dout_setup_slack_ns 0.882
+  FLOW FAIL: 2 antenna violations (reports/finish_antennas.rpt)
+
+Both are inputs of superlayer 0's BIST collar from its word register
+(u_collar.word[45] and word[46], Metal2 cumulative ratio 84.5 and Metal3
+114.5 on the first's nand2 input), the same neighbours whose repair moved
+from one net to the next in each round. The fanout miss and these two nets
+are the next work, before fill, GDS, the views and sign-off.

@@ -37,8 +37,8 @@ database yet, so `signoff run` has not run in full.
 | top's own cells (estimate) | about 12,000 | 15,910 after synthesis | runs/top-e14.rst |
 | sector utilization at the start | 46% | 46.0% (1,440.0 x 1,440.2 um core) | runs/sector-placement.rst |
 | sector placed WNS | no worse than -0.42 ns | +0.01 ns | build/jtf_sector |
-| sector routed WNS (extracted, sign-off RC) | at least 0 | setup +0.098 ns, hold +0.043 ns, before the post-route ECO | runs/sector-route.rst |
-| sector routing | no DRC, no antenna violation | 0 and 0 after detailed routing | runs/sector-route.rst |
+| sector routed WNS (extracted, sign-off RC) | at least 0 | setup +0.097 ns, hold +0.043 ns after the post-route ECO, 0 slew and capacitance misses | runs/sector-route.rst |
+| sector routing | no DRC, no antenna violation | 0 and 0 after detailed routing; 0 and 2 after the post-route ECO | runs/sector-route.rst |
 | top placed WNS | no worse than -0.42 ns | -0.033 ns (TNS -0.033 ns), global route 0 overflows | runs/top-route.rst, build/jtf_top_c4 |
 | top WNS at global route after the tree | at least 0 | -0.947 ns, E12 to E13 (trial sector views) | runs/top-route.rst |
 | clock skew in a sector | at most 150 ps | 136 ps slow, 59 ps fast (routed, extracted) | runs/sector-route.rst |
@@ -63,9 +63,11 @@ on its bad input.
 
 Open:
 
-- The sector's post-route ECO, fill, GDS and timing views from the final
-  database had not finished in the build; the ECO's repairs were proven on an
-  earlier routed trial, where sign-off's slack then passed (+0.128 ns).
+- The sector's post-route ECO met timing and the slew and capacitance
+  limits on its extraction (setup +0.097 ns, hold +0.043 ns, 135 ps skew),
+  but left 2 antenna violations and 1 fanout miss, and the finish stage
+  stops on the antennas, so there is no final database, GDS or view from it
+  yet (runs/sector-route.rst).
 - The top's detailed routing was stopped after a first pass that left
   36,090 violations, two fifths of them Metal2 shorts; the global route
   it follows keeps back little of Metal2, so the next run keeps back more
