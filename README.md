@@ -21,7 +21,11 @@ sources of commit d5a7a8c).
 
 ## Targets and measured results
 
-Figures from the sources of commit d5a7a8c and the runs named. Slack is at
+Top figures come from the sources of commit d5a7a8c (builds jtf_top_c4 and
+jtf_top_scan), sector figures from the build jtf_sector with its route at
+commit 45a00a3 and its post-route ECO at 19eff88, and function figures from
+`make ci-function` in the clean-clone CI run of commit ada2ec7, which passed
+in 1,402 s. Each row names its run record. Slack is at
 the slow corner (1.08 V, 125 C) with 5% derate and 3% setup uncertainty, hold
 at the fast corner. Nothing here is signed off: no level has a final
 database yet, so `signoff run` has not run in full.
