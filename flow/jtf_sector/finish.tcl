@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/measure.tcl
 source $::env(FLOW_DIR)/extract.tcl
 
-jtf_open 5_2_eco.odb
+jtf_open 5_3_antenna.odb
 set ::clock_tree_built 1
 jtf_read_sdc
 jtf_set_rc

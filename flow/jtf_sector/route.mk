@@ -26,7 +26,8 @@ endef
 $(eval $(call sector_route_stage,cts,cts.tcl,3_place.odb,4_cts.odb))
 $(eval $(call sector_route_stage,route,route.tcl,4_cts.odb,5_route.odb))
 $(eval $(call sector_route_stage,eco,eco.tcl,5_route.odb,5_2_eco.odb,$(SECTOR_FLOW)/extract.tcl))
-$(eval $(call sector_route_stage,finish,finish.tcl,5_2_eco.odb,6_final.odb,$(SECTOR_FLOW)/extract.tcl))
+$(eval $(call sector_route_stage,antenna,antenna.tcl,5_2_eco.odb,5_3_antenna.odb))
+$(eval $(call sector_route_stage,finish,finish.tcl,5_3_antenna.odb,6_final.odb,$(SECTOR_FLOW)/extract.tcl))
 
 # The DEF and the netlist come with the final database.
 $(SECTOR_B)/6_final.def $(SECTOR_B)/6_final.v: $(SECTOR_B)/6_final.odb
