@@ -70,3 +70,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the sector has no reset synchronizer: its reset is deasserted synchronously by the top, whose synchronizers take the test_mode bypass; the port stays in the sector's interface as the plan's test group lists it"
