@@ -206,3 +206,65 @@ Both are inputs of superlayer 0's BIST collar from its word register
 114.5 on the first's nand2 input), the same neighbours whose repair moved
 from one net to the next in each round. The fanout miss and these two nets
 are the next work, before fill, GDS, the views and sign-off.
+
+Antenna stage, finish and sign-off
+----------------------------------
+
+The antenna rounds of the ECO add a diode at each violating gate and route
+again, and the new routes then pushed a neighbouring collar input over the
+limit. A stage of its own now runs between the ECO and the finish
+(flow/jtf_sector/antenna.tcl, commit bab28e9): repair_antennas with diodes
+only and a ratio margin of 30%, so that nets near the limit get their diode
+in the same round, then one detailed route. On the ECO's database (build
+jtf_sector, 967 s)::
+
+  figure antenna violations_before 2
+  figure antenna round1_decap_cleared 181
+  figure antenna round1_violations 0
+  figure antenna drc_violations 0
+  figure antenna decap_share_pct 70.3
+
+The finish stage then filled the rows and wrote the final database, DEF and
+netlist; on its own extraction::
+
+  figure finish utilization_pct 49.43
+  figure finish decap_share_pct 70.3
+  figure finish antenna_violations 0
+  figure finish core_clk_skew_slow_ns 0.136
+  figure finish core_clk_skew_fast_ns 0.057
+  figure finish dout_setup_slack_ns 0.882
+  figure finish wns_setup_slow_ns 0.069
+  figure finish wns_hold_fast_ns 0.043
+  figure finish max_slew_violations 0
+  figure finish max_capacitance_violations 0
+  figure finish max_fanout_violations 2
+
+The two fanout figures count antenna diodes as loads; sign-off counts
+them as capacitance only and found no fanout miss. The GDS (klayout, the
+kit's fill merged) and the three timing views, each written in an openroad
+session of its own from the final database, followed. The views' clock tree
+path on core_clk is 1.254 to 1.384 ns at the slow corner.
+
+The first full sign-off run on that GDS (signoff run signoff/jtf_sector.toml
+-j 6, 1,956 s) passed 25 checks, among them LVS, DRC, antenna, IR, slack
+(63 items, every mode at both corners), electrical, crossings, gatesim,
+coverage and mutants. It failed on four:
+
+- structure: test_mode is an unread input. The sector has no reset
+  synchronizer of its own (the top deasserts its reset and bypasses the
+  synchronizers in test_mode), so the port is listed under [[allow]] with
+  that reason (commit b82e5fb).
+- routing and electrical: nothing failed under their pending rows, so the
+  rows were removed.
+- record: runs/signoff.csv had no row for jtf_sector.
+
+Its figures::
+
+  synth_cells=26874 die_area_um2=2.0979e+06 cell_area_um2=4.2446e+05
+  wire_length_um=2.2707e+06 power_mw=32.032 period_ns=8.3166
+  setup_slack_ns=0.51072 hold_slack_ns=0.04298 timed_endpoints=28863
+
+The scan shift simulation through all eight chains (2,943 flops, 496 shift
+cycles) and the four-state reset check pass on the final netlist
+(build/jtf_sector/6_final.v; make check-scan-shift-sector
+check-reset-x-sector).
