@@ -264,3 +264,27 @@ keep-backs and a region adjustment of 0 over the channel column
 and was still in its overflow iterations after 30 minutes, so it was stopped
 and decided nothing. The keep-backs are better set as region adjustments
 outside the channel column, as the stage already does for its tenth.
+
+Keep-backs outside the channel column (stopped)
+-----------------------------------------------
+
+A global route of the new top build (build/jtf_top, with the final sector's
+views) raised the keep-back by region adjustments: 0.65 of Metal2 and 0.15
+of Metal4 in the strips and in the south strip outside the channel's mouth,
+0.15 of Metal3 and Metal5 in the south strip, the channels as before. Two
+things went wrong:
+
+- The router's region adjustment wrapped the capacity of 1,081 gcell edges
+  at the regions' borders (GRT-0113, "cap, reducedCap: 0, 65526"), edges
+  that had no capacity to start with, so its resource table read Metal2 and
+  Metal4 at -561% and -591% of reduction. Border tiles get a part of the
+  reduction, which on an edge already at zero comes out negative.
+- The global route was still in its second round of 30 overflow iterations
+  after 25 minutes, with the south tree's root net stripped of its
+  non-default rule to relieve congestion. The cluster finder's strip, 246
+  um tall at 49% utilization, cannot give up two thirds of Metal2.
+
+The run was stopped, and routing.tcl is back at the keep-backs with which
+every global route of this record reached 0 overflows. The detailed router
+is then left to settle the Metal2 shorts of its first pass in its later
+passes, which the stopped run never reached.

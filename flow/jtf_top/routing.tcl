@@ -2,6 +2,8 @@
 # inside the vertical channel and its two ends
 set route_adjustments {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.1}
 set route_strip_adjustment 0.1
+# distance of those regions from the die's edges and the east sectors (um)
+set route_region_edge_gap 10.0
 set route_slew_margin 30
 set route_cap_margin 20
 set route_setup_margin 0.05
@@ -22,10 +24,25 @@ proc set_route_capacity {} {
   set die [$block getDieArea]
   set outlines [sector_outlines]
   lassign [dict get $outlines sw] - - column_end -
-  lassign [dict get $outlines ne] east_edge - - -
+  lassign [dict get $outlines se] column_east south_edge - -
+  lassign [dict get $outlines ne] - - east_strip -
+  # A region's border gcells get part of its reduction, and on an edge that
+  # has no capacity the router wraps the result to 65,5xx tracks (GRT-0114).
+  # With the final sector's outline, a region from the east sectors' west
+  # edge to the die's east edge wrapped 444 edges of one column, a false
+  # vertical route the height of the die. The east regions now end away
+  # from the sectors and the die's edges: one over the south strip from
+  # inside the channel's mouth, one over the east strip. 140 border edges
+  # still wrap (build/jtf_top, logs/5_1_groute.log).
+  set gap [ord::microns_to_dbu $::route_region_edge_gap]
+  set x0 [expr {[$die xMin] + $gap}]
+  set x1 [expr {[$die xMax] - $gap}]
+  set y1 [expr {[$die yMax] - $gap}]
+  set south_top [expr {$south_edge - $gap}]
   set boxes [list \
-    [list [$die xMin] [$die yMin] $column_end [$die yMax]] \
-    [list $east_edge [$die yMin] [$die xMax] [$die yMax]]]
+    [list $x0 [$die yMin] $column_end $y1] \
+    [list [expr {$column_east + $gap}] [$die yMin] $x1 $south_top] \
+    [list [expr {$east_strip + $gap / 2}] $south_top $x1 $y1]]
   foreach box $boxes {
     set microns [lmap value $box {ord::dbu_to_microns $value}]
     foreach layer {Metal2 Metal4} {

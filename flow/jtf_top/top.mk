@@ -4,8 +4,11 @@ TOP_BUILD ?= build/jtf_top
 TOP_FLOW ?= flow/jtf_top
 TOP_SDC := constraints/jtf_top.sdc
 
-# The top runs at a fixed thread count, so that its results repeat.
+# The top runs at a fixed thread count, so that its results repeat: four
+# threads up to the global route, eight from the detailed route on, where
+# the router takes most of the time.
 TOP_THREADS := 4
+TOP_ROUTE_THREADS := 8
 
 # The file list follows the design description once it exists.
 ifneq ($(wildcard design.json),)
@@ -37,7 +40,7 @@ TOP_ENV = \
   SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_SLOW_LIB=$(abspath $(TOP_SECTOR_SLOW_LIB)) \
   SECTOR_FAST_LIB=$(abspath $(TOP_SECTOR_FAST_LIB)) THREADS=$(TOP_THREADS)
 
-TOP_OPENROAD = cd $(TOP_BUILD) && env $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+top_openroad = cd $(TOP_BUILD) && env $(TOP_ENV) THREADS=$(1) openroad -no_init -no_splash -threads $(1) -exit
 
 # A stage reruns when the content of its inputs changes: its stamp holds the
 # hashes of those inputs and is rewritten only when they differ.
@@ -76,7 +79,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 .PHONY: top-synth
 top-synth: $(TOP_BUILD)/1_synth.v
 
-# OpenROAD stages: name, script, input, output
+# OpenROAD stages: name, script, input, output, and the thread count if it
+# is not TOP_THREADS
 define top_stage
 $(TOP_BUILD)/stamps/$(1): FORCE $(3)
 	$$(call top_stamp,$(3) $(TOP_FLOW)/$(2) $(TOP_COMMON),$(1))
@@ -84,7 +88,7 @@ $(TOP_BUILD)/stamps/$(1): FORCE $(3)
 $(TOP_BUILD)/$(4): $(TOP_BUILD)/stamps/$(1)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "openroad $(2) -> $(4)"
-	@$(TOP_OPENROAD) $(abspath $(TOP_FLOW)/$(2)) > $(abspath $(TOP_BUILD))/logs/$(basename $(notdir $(4))).log 2>&1 \
+	@$(call top_openroad,$(or $(5),$(TOP_THREADS))) $(abspath $(TOP_FLOW)/$(2)) > $(abspath $(TOP_BUILD))/logs/$(basename $(notdir $(4))).log 2>&1 \
 	  || { tail -30 $(abspath $(TOP_BUILD))/logs/$(basename $(notdir $(4))).log; exit 1; }
 
 .PHONY: top-$(1)
@@ -109,8 +113,8 @@ top-place: top-timing top-groute top-picture
 $(eval $(call top_stage,cts,cts.tcl,$(TOP_BUILD)/3_2_place.odb,4_1_cts.odb))
 $(eval $(call top_stage,spares,spares.tcl,$(TOP_BUILD)/4_1_cts.odb,4_2_spares.odb))
 $(eval $(call top_stage,route_global,global_route_final.tcl,$(TOP_BUILD)/4_2_spares.odb $(TOP_FLOW)/routing.tcl,5_1_groute.odb))
-$(eval $(call top_stage,route,detail_route.tcl,$(TOP_BUILD)/5_1_groute.odb $(TOP_FLOW)/routing.tcl,5_2_route.odb))
-$(eval $(call top_stage,fill,finish.tcl,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/routing.tcl,6_1_fill.odb))
+$(eval $(call top_stage,route,detail_route.tcl,$(TOP_BUILD)/5_1_groute.odb $(TOP_FLOW)/routing.tcl,5_2_route.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,fill,finish.tcl,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/routing.tcl,6_1_fill.odb,$(TOP_ROUTE_THREADS)))
 
 # Extraction drops the router's patches, so it runs in a session of its own
 # on a database that is not written back.
@@ -120,12 +124,13 @@ $(TOP_BUILD)/stamps/extract_$(1): FORCE $(TOP_BUILD)/$(1).odb
 
 $(TOP_BUILD)/$(1).spef: $(TOP_BUILD)/stamps/extract_$(1)
 	@echo "openroad extract.tcl -> $(1).spef"
-	@cd $(TOP_BUILD) && env $(TOP_ENV) EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	@cd $(TOP_BUILD) && env $(TOP_ENV) THREADS=$(TOP_ROUTE_THREADS) EXTRACT_STAGE=$(1) openroad -no_init -no_splash \
+	  -threads $(TOP_ROUTE_THREADS) -exit \
 	  $(abspath $(TOP_FLOW)/extract.tcl) > $(abspath $(TOP_BUILD))/logs/$(1)_extract.log 2>&1 \
 	  || { tail -30 $(abspath $(TOP_BUILD))/logs/$(1)_extract.log; exit 1; }
 endef
 $(eval $(call top_extract,6_1_fill))
-$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl,6_final.odb))
+$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl,6_final.odb,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_extract,6_final))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
