@@ -147,8 +147,9 @@ First plan
      - Timing of the A_DOUT to word register paths at the slow corner on
        extracted wires of the routed sector: 0.885 ns of slack, with the SRAM
        clock pins inside the arrival spread of their word registers (run
-       record Sector clock tree, routing and post-route ECO). Sign-off slack
-       on the final database not yet run.
+       record Sector clock tree, routing and post-route ECO; 0.882 ns on the
+       final database). Sign-off slack on the final sector passes at every
+       mode and corner (+0.511 ns setup, +0.043 ns hold).
    * - R12
      - The top's grid had no vertical conductor from the north and south
        taps. Current from the middle north tap ran 1,800 um along a 10 um
@@ -166,9 +167,10 @@ First plan
      - medium
      - 1.3% at the top and 0.3% in a sector, 1.6% at the workload's power
        and 2% at 1.25 times it.
-     - Sign-off ir at both levels. Run only on the earlier routed sector
-       trial, where it passed against 0.3%; the top and the final sector are
-       not run yet.
+     - Sign-off ir at both levels. The final sector passes: 0.070% on VDD
+       and 0.042% on VSS against 0.3%, at its sign-off power of 32.0 mW (run
+       record Sector clock tree, routing and post-route ECO). The top is not
+       run yet.
 
 Later changes
 -------------

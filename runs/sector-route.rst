@@ -268,3 +268,17 @@ The scan shift simulation through all eight chains (2,943 flops, 496 shift
 cycles) and the four-state reset check pass on the final netlist
 (build/jtf_sector/6_final.v; make check-scan-shift-sector
 check-reset-x-sector).
+
+The second full run (signoff run signoff/jtf_sector.toml -j 6 --record, on
+the configuration of commit b82e5fb) ended in SIGNOFF PASS with 28 checks
+passed, and wrote its figures to runs/signoff.csv::
+
+  SIGNOFF PASS jtf_sector: 28 passed; not applicable: frozen, rebuilt,
+  levels, goals, faults, record
+
+From its report: DRC 0 markers over 862 rules (density not checked by the
+deck run), LVS passes with the SRAMs as black boxes, static IR drop 0.070%
+on VDD (0.834 mV) and 0.042% on VSS against 0.3%, 32.03 mW at the typical
+corner on the workload, clock slew at most 35.8 ps at the typical corner,
+port-register skew 67 ps at the slow corner against 0.5 ns, 0 open nets and
+0 shorts among 30,787 signal nets.

@@ -21,14 +21,16 @@ sources of commit d5a7a8c).
 
 ## Targets and measured results
 
-Top figures come from the sources of commit d5a7a8c (builds jtf_top_c4 and
-jtf_top_scan), sector figures from the build jtf_sector with its route at
-commit 45a00a3 and its post-route ECO at 19eff88, and function figures from
-`make ci-function` in the clean-clone CI run of commit ada2ec7, which passed
-in 1,402 s. Each row names its run record. Slack is at
-the slow corner (1.08 V, 125 C) with 5% derate and 3% setup uncertainty, hold
-at the fast corner. Nothing here is signed off: no level has a final
-database yet, so `signoff run` has not run in full.
+Sector figures come from the build jtf_sector (route at commit 45a00a3,
+post-route ECO at 19eff88, antenna stage and finish at bab28e9) and from its
+full sign-off run, SIGNOFF PASS, with the configuration of commit b82e5fb
+(figures in runs/signoff.csv, commit c04f5dd). Top figures come from the
+sources of commit d5a7a8c (builds jtf_top_c4 and jtf_top_scan, with the
+placed sector's views), and function figures from `make ci-function` in the
+clean-clone CI run of commit ada2ec7, which passed in 1,402 s. Each row names
+its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
+and 3% setup uncertainty, hold at the fast corner. jtf_sector is signed off;
+jtf_top is not, since it has no final database yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,16 +43,17 @@ database yet, so `signoff run` has not run in full.
 | top's own cells (estimate) | about 12,000 | 15,910 after synthesis | runs/top-e14.rst |
 | sector utilization at the start | 46% | 46.0% (1,440.0 x 1,440.2 um core) | runs/sector-placement.rst |
 | sector placed WNS | no worse than -0.42 ns | +0.01 ns | build/jtf_sector |
-| sector routed WNS (extracted, sign-off RC) | at least 0 | setup +0.097 ns, hold +0.043 ns after the post-route ECO, 0 slew and capacitance misses | runs/sector-route.rst |
-| sector routing | no DRC, no antenna violation | 0 and 0 after detailed routing; 0 and 2 after the post-route ECO | runs/sector-route.rst |
+| sector slack, every mode at both corners | at least 0 | sign-off setup +0.511 ns, hold +0.043 ns (flow's own extraction: +0.069 and +0.043 ns) | `signoff run signoff/jtf_sector.toml`, runs/sector-route.rst |
+| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers (862 rules), LVS passes, 0 antenna violations | sign-off, runs/sector-route.rst |
+| sector static IR drop | at most 0.3% | 0.070% VDD, 0.042% VSS at 32.0 mW (typ, workload) | sign-off ir and power |
 | top placed WNS | no worse than -0.42 ns | -0.033 ns (TNS -0.033 ns), global route 0 overflows | runs/top-route.rst, build/jtf_top_c4 |
 | top WNS at global route after the tree | at least 0 | -0.947 ns, E12 to E13 (trial sector views) | runs/top-route.rst |
-| clock skew in a sector | at most 150 ps | 136 ps slow, 59 ps fast (routed, extracted) | runs/sector-route.rst |
-| SRAM read path (A_DOUT to word register) | positive | 0.885 ns | runs/sector-route.rst |
+| clock skew in a sector | at most 150 ps | 136 ps slow, 57 ps fast (final database, extracted) | runs/sector-route.rst |
+| SRAM read path (A_DOUT to word register) | positive | 0.882 ns | runs/sector-route.rst |
 | scan chains | at most 500 flops | sector 8 of at most 368; top 32 to 39 of at most 329, one clock each | build/jtf_sector, build/jtf_top_scan |
 | spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 336 (1.45%), 146.6 um | runs/sector-route.rst, runs/top-route.rst |
-| decap | at least half of the free sites | sector 71.2% | runs/sector-route.rst |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | not run: no final database at either level | |
+| decap | at least half of the free sites | sector 70.3% | runs/sector-route.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: not run, no final database | runs/sector-route.rst |
 
 ## Status
 
@@ -61,17 +64,16 @@ the RTL at both levels, mutants and coverage above their bars, the
 constraints of both levels for func, shift and bist, and a flow that places
 both levels on the designed floorplan at the real clock within 5% of the
 period, with scan stitched by placement at both levels and a global route
-without overflow at both levels. The sector is detailed-routed with no DRC
-or antenna violation. The project's own checks are written and each fails
-on its bad input.
+without overflow at both levels. jtf_sector is routed, repaired, filled,
+streamed to GDS with its timing views, and signed off: `signoff run` in full
+ends in SIGNOFF PASS. The RTL is frozen at commit 027ca35, with a sector die
+of 1,449.12 x 1,447.74 um (2.098 mm2) and a top die of 3,267.84 x 3,394.86
+um (11.094 mm2) (runs/rtl-freeze.rst). The project's own checks are written
+and each fails on its bad input; on the final sector netlist the scan shift
+through all eight chains and the four-state reset check pass.
 
 Open:
 
-- The sector's post-route ECO met timing and the slew and capacitance
-  limits on its extraction (setup +0.097 ns, hold +0.043 ns, 135 ps skew),
-  but left 2 antenna violations and 1 fanout miss, and the finish stage
-  stops on the antennas, so there is no final database, GDS or view from it
-  yet (runs/sector-route.rst).
 - The top's detailed routing was stopped after a first pass that left
   36,090 violations, two fifths of them Metal2 shorts; the global route
   it follows keeps back little of Metal2, so the next run keeps back more
@@ -79,9 +81,9 @@ Open:
   -0.947 ns (E12 to E13), and its sector clock pins are over their slew and
   capacitance limits until the routed sector's views replace the placed
   ones.
-- `signoff run` in full, flat timing and the own checks on final netlists
-  have not run at either level, so nothing is signed off. RTL freeze is not
-  declared.
+- `signoff run` in full has not run at the top, and flat timing, the layout
+  targets, TopMetal2 spacing and the gate-level BIST check need the top's
+  final data, so they have not run on final data either.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   15,910 against 12,000), with the function neither padded nor cut.
 - Every open item stands in signoff/pending with its figure. One top mutant
@@ -96,9 +98,9 @@ a bad input kept in tests/cases/.
 
 | check | command | on the data run so far |
 |---|---|---|
-| scan shift through every chain, gate level | `make check-scan-shift` | passes on the sector trial netlist (8 chains, 2,942 flops) and on the placed top of build/jtf_top_scan with four trial sectors (40 chains) |
+| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the placed top of build/jtf_top_scan with four trial sectors (40 chains); not run on a final top |
 | March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top with trial sectors; the stuck cell sets fail bit 11 alone |
-| four-state reset, no unknown control output | `make check-reset-x` | passes on the sector trial and the placed top |
+| four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the placed top; not run on a final top |
 | flat timing over both levels, every mode and corner | `make check-flat-timing` | not run on final data |
 | utilization, skew, spares, decap, chains, clock slew | `make check-layout-targets` | passes on the routed sector trial |
 | TopMetal2 spacing | `make check-tm2-spacing` | not run on a top GDS |
