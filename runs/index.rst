@@ -71,3 +71,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - 0 (router)
      - 1,449.6 x 1,447.7 um die, 49.42%
+   * - sector antenna stage, finish and sign-off (sector-route)
+     - bab28e9 for the stages, b82e5fb for the sign-off configuration
+     - final database, GDS, views; SIGNOFF PASS
+     - +0.511 sign-off (+0.069 flow)
+     - 0
+     - +0.043 sign-off
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 1,449.12 x 1,447.74 um die, 49.43%
+   * - RTL freeze, not declared yet (rtl-freeze)
+     - 027ca35, the RTL unchanged since
+     - die outlines fixed; E13 change called for
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sector 2.098 mm2, top 11.094 mm2

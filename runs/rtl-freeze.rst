@@ -1,31 +1,36 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 027ca35 (the E14 selection in two stages,
-latency 16). No file in rtl/ or constraints/ has changed since that commit.
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit and in this record.
+The RTL is not frozen yet. No file in rtl/ or constraints/ has changed since
+commit 027ca35 (the E14 selection in two stages, latency 16), and the die
+outlines below are fixed, but the top's global route with the final
+sector's views (build/jtf_top, reports/5_1_setup.rpt of the route_global
+stage) calls for one more RTL change:
 
-Why now
--------
+- The 20 worst setup paths run from the E12 map registers to the E13 column
+  and offset registers of the cluster finder, and one from an E13 column
+  register to an E14 lane register. The worst has -0.838 ns. Its clock
+  skew is 0.20 ns (launch 2.482 ns, capture 2.281 ns), so the data path
+  itself, 8.51 ns over about 40 cells, is 0.64 ns longer than its budget of
+  7.87 ns (8.317 ns period, 0.25 ns uncertainty, 0.36 ns setup, 0.17 ns
+  pessimism removed).
+- At placement with ideal clocks the same paths had -0.033 to +0.009 ns
+  (runs/top-e14.rst), so the routed wires of the 1,900 um wide cluster
+  finder add about 0.6 ns, more than repair after routing can be expected
+  to recover.
 
-- Both levels place at the real clock within 5% of the period, and the
-  sector is routed, repaired and extracted with setup and hold met
-  (runs/sector-route.rst).
-- The top's remaining setup miss at global route (E12 map registers to the
-  E13 column and offset registers, -0.99 ns in build/jtf_top_scan with the
-  placed sector's views) comes from 0.47 ns of arrival spread inside the
-  south strip's clock tree, with both registers on the same tap: a clock
-  tree matter, not the logic's depth. The same paths had positive slack
-  with ideal clocks at placement (runs/top-e14.rst).
-- The bench, its mutants and coverage pass on this RTL at both levels in
-  CI.
+The change splits the E13 column and offset logic over one more register
+stage or moves part of it into E12; the latency budget of 17 cycles leaves
+one cycle. Freeze is declared with that change, this report as its reason,
+once the top's route meets timing.
 
 Die outline
 -----------
 
 Both outlines follow from the floorplan scripts and the RTL's cell area;
-they are the ones in the final databases.
+they are the ones in the final sector database and the top's placement. The
+change above is inside the top's cluster finder, whose strip keeps its size,
+so it leaves both outlines as they are.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +43,7 @@ they are the ones in the final databases.
    * - jtf_sector
      - 1,449.12
      - 1,447.74
-     - 2.099
+     - 2.098
      - core of 1,439.52 x 1,440.18 um from the cells (scan twins) and the
        four SRAMs at 46.0% utilization, near-square on the row and site
        grid, with 4.80 and 3.78 um margins (flow/jtf_sector/floorplan.tcl,

@@ -156,6 +156,26 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 top-final: $(TOP_BUILD)/6_final.spef
 top-gds: $(TOP_BUILD)/6_final.gds
 
+# hand-off views of the top: the abstract LEF and a Liberty model for each
+# corner, each corner in a session of its own
+TOP_STD_TYP_LIB ?= $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+$(TOP_BUILD)/stamps/views: FORCE $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_FLOW)/views.tcl $(TOP_COMMON) $(TOP_SECTOR_TYP_LIB),views)
+
+$(TOP_BUILD)/views/jtf_top.lef: $(TOP_BUILD)/stamps/views
+	@mkdir -p $(TOP_BUILD)/views
+	@for corner in slow typ fast; do \
+	  echo "openroad views.tcl ($$corner) -> views/jtf_top_$$corner.lib"; \
+	  ( cd $(TOP_BUILD) && env $(TOP_ENV) VIEW_CORNER=$$corner STD_TYP_LIB=$(TOP_STD_TYP_LIB) \
+	      SECTOR_TYP_LIB=$(abspath $(TOP_SECTOR_TYP_LIB)) \
+	      openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(abspath $(TOP_FLOW)/views.tcl) \
+	      > $(abspath $(TOP_BUILD))/logs/7_views_$$corner.log 2>&1 ) \
+	    || { tail -20 $(abspath $(TOP_BUILD))/logs/7_views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: top-views
+top-views: $(TOP_BUILD)/views/jtf_top.lef
+
 .PHONY: top-early
 top-early: $(TOP_BUILD)/3_2_place.odb
 	signoff run signoff/jtf_top.toml --early $(TOP_BUILD)/3_2_place.odb

@@ -66,9 +66,9 @@ both levels on the designed floorplan at the real clock within 5% of the
 period, with scan stitched by placement at both levels and a global route
 without overflow at both levels. jtf_sector is routed, repaired, filled,
 streamed to GDS with its timing views, and signed off: `signoff run` in full
-ends in SIGNOFF PASS. The RTL is frozen at commit 027ca35, with a sector die
-of 1,449.12 x 1,447.74 um (2.098 mm2) and a top die of 3,267.84 x 3,394.86
-um (11.094 mm2) (runs/rtl-freeze.rst). The project's own checks are written
+ends in SIGNOFF PASS. The die outlines are fixed: the sector 1,449.12 x
+1,447.74 um (2.098 mm2), the top 3,267.84 x 3,394.86 um (11.094 mm2)
+(runs/rtl-freeze.rst). The project's own checks are written
 and each fails on its bad input; on the final sector netlist the scan shift
 through all eight chains and the four-state reset check pass.
 
@@ -84,6 +84,11 @@ Open:
 - `signoff run` in full has not run at the top, and flat timing, the layout
   targets, TopMetal2 spacing and the gate-level BIST check need the top's
   final data, so they have not run on final data either.
+- RTL freeze is not declared: the top's global route with the final
+  sector's views misses setup by 0.838 ns on paths from the E12 map
+  registers to the E13 column registers, whose logic is 0.64 ns over its
+  budget; that calls for one more RTL change in the cluster finder
+  (runs/rtl-freeze.rst).
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   15,910 against 12,000), with the function neither padded nor cut.
 - Every open item stands in signoff/pending with its figure. One top mutant
@@ -126,6 +131,7 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | `make sector-place`, `sector-groute`, `sector-cts`, `sector-route`, `sector-eco`, `sector-finish`, `sector-gds` | sector stages, each saving a database under build/jtf_sector |
 | `make sector-abstract` | the sector's LEF and a Liberty for each corner, a session each, from the final database once it exists |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-gds` | top stages under build/jtf_top, through the merged GDS |
+| `make top-views` | the top's abstract LEF and a Liberty model for each corner, a session each, from the final database |
 | `make signoff` | `signoff run` in full at the sector and then the top, and the own checks with their failing cases |
 
 build/ is meant to be a link to a cache folder; every stage rebuilds when the
