@@ -288,3 +288,45 @@ The run was stopped, and routing.tcl is back at the keep-backs with which
 every global route of this record reached 0 overflows. The detailed router
 is then left to settle the Metal2 shorts of its first pass in its later
 passes, which the stopped run never reached.
+
+Top with the final sector's views (build/jtf_top)
+-------------------------------------------------
+
+The signed-off sector is 1,449.12 um wide, 0.48 um narrower than the trial
+views, so the top was built again from synthesis with the final views: die
+3,267.84 x 3,394.86 um, the same strips and channels. Its tree balances the
+sectors' own clock latency from the views, 1.384 ns at the slow corner
+(reports/4_1_clock.txt)::
+
+  sector latency in the views 1.384 ns, delay buffers 23, latest tap before them 2.940 ns
+  tap_west        282 pins, arrival 2.822 to 3.202 ns, mean 2.922
+  tap_east        160 pins, arrival 2.942 to 2.957 ns, mean 2.950
+  tap_south      1529 pins, arrival 2.857 to 3.030 ns, mean 2.922
+  u_sector0         1 pins, arrival 1.548 ns, with the sector's latency 2.932
+
+and the spares (reports/4_2_spares.txt)::
+
+  spare clusters 49, spare gates 343 of 22257 instances (1.54%)
+  farthest flop from a spare of some kind 144.7 um (Manhattan), limit 150.0 um
+
+Global route: the strip keep-back regions had to move. With the narrower
+sector, a region from the east sectors' west edge to the die's east edge
+wrapped the capacity of 444 gcell edges of one column to 65,511 tracks
+(GRT-0114), a false vertical route the height of the die. Short test runs of
+the global router on the spares database, one region layout each, placed
+the cause at regions that end on the sectors' edges or at the die's edges.
+The regions now stop 10 um from the die's edges; the east side has one over
+the south strip from 10 um inside the channel's mouth and one over the
+whole east strip. 144 border edges still wrap (reports from the stage's
+log). A first layout with the two east regions meeting across the foot of
+the east strip reduced those gcells twice, to 2 vertical tracks where every
+east port's wire turns north, and ended with 196 overflows; with a vertical
+border between them the route has none (reports/5_1_groute.txt)::
+
+  overflow before repair 0, after repair and diodes 0
+  sector antenna diodes 1864
+  slow: worst setup slack -0.838 ns, total -24.740 ns; worst hold slack -0.147 ns, total -1.053 ns
+  fast: worst setup slack 2.334 ns, total 0.000 ns; worst hold slack -0.047 ns, total -0.230 ns
+
+The setup misses are the E12 to E13 paths again, now with 0.20 ns of clock
+skew and a data path 0.64 ns over its budget (runs/rtl-freeze.rst).

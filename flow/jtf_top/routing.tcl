@@ -32,17 +32,21 @@ proc set_route_capacity {} {
   # edge to the die's east edge wrapped 444 edges of one column, a false
   # vertical route the height of the die. The east regions now end away
   # from the sectors and the die's edges: one over the south strip from
-  # inside the channel's mouth, one over the east strip. 140 border edges
-  # still wrap (build/jtf_top, logs/5_1_groute.log).
+  # inside the channel's mouth, one over the whole east strip. Where two
+  # regions meet, the border gcells are reduced twice: a border across the
+  # foot of the east strip left 2 vertical tracks a gcell where every east
+  # port's wire turns north (196 overflows), so the two meet on a vertical
+  # border, which crosses no vertical route.
   set gap [ord::microns_to_dbu $::route_region_edge_gap]
   set x0 [expr {[$die xMin] + $gap}]
   set x1 [expr {[$die xMax] - $gap}]
   set y1 [expr {[$die yMax] - $gap}]
   set south_top [expr {$south_edge - $gap}]
+  set strip_west [expr {$east_strip + $gap / 2}]
   set boxes [list \
     [list $x0 [$die yMin] $column_end $y1] \
-    [list [expr {$column_east + $gap}] [$die yMin] $x1 $south_top] \
-    [list [expr {$east_strip + $gap / 2}] $south_top $x1 $y1]]
+    [list [expr {$column_east + $gap}] [$die yMin] $strip_west $south_top] \
+    [list $strip_west [$die yMin] $x1 $y1]]
   foreach box $boxes {
     set microns [lmap value $box {ord::dbu_to_microns $value}]
     foreach layer {Metal2 Metal4} {
