@@ -106,6 +106,21 @@ if {$physical} {
     }
   }
 
+  # no clock gates: the design has none (review row C5), so every gating
+  # cell of the library in the final database is a miss
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+  }
+  set line "$level clock gates [llength $gates] (at most 0)"
+  if {[llength $gates]} {
+    miss "$line, the first [lindex $gates 0]"
+  } else {
+    pass $line
+  }
+
   # spare gates: tied off, their share, and the reach from every flop
   set spares {}
   set tie_nets {}

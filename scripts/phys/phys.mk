@@ -130,12 +130,12 @@ check-layout-targets:
 	@$(phys_check_layout)
 
 # The check must fail on a sector database with its decap removed, a spare
-# kind thinned out, a spare input cut, a chain broken, a slow clock leaf and
-# the start utilization changed, and on constraints with a clock-path slew
-# limit that the tree does not meet.
+# kind thinned out, a spare input cut, a chain broken, a slow clock leaf, a
+# clock gate added and the start utilization changed, and on constraints
+# with a clock-path slew limit that the tree does not meet.
 PHYS_BAD_SECTOR_DB := $(PHYS_B)/cases/layout/sector_bad.odb
 PHYS_LAYOUT_EXPECTED := "utilization .* at the start" "spare reach" "spare inputs not tied" "decap" \
-  "scan chain 2 " "scan flops in no chain" "core_clk skew" "clock slew .*set_max_transition"
+  "scan chain 2 " "scan flops in no chain" "core_clk skew" "clock slew .*set_max_transition" "clock gates 1"
 
 .PHONY: check-layout-targets-cases
 check-layout-targets-cases:

@@ -89,6 +89,12 @@ $busiest setDoNotTouch 0
 $busiest swapMaster $weak
 puts "[$busiest getName] with $most flops is now sg13g2_buf_1"
 
+# a clock gate added, its inputs left open
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_slgcp_1] bad_clock_gate]
+$gate setLocation [lindex [$busiest getLocation] 0] [lindex [$busiest getLocation] 1]
+$gate setPlacementStatus PLACED
+puts "added [$gate getName]"
+
 # start utilization changed
 [odb::dbDoubleProperty_find $block start_utilization] setValue 0.40
 
