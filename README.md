@@ -107,7 +107,7 @@ a bad input kept in tests/cases/.
 | March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top with trial sectors; the stuck cell sets fail bit 11 alone |
 | four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the placed top; not run on a final top |
 | flat timing over both levels, every mode and corner | `make check-flat-timing` | not run on final data |
-| utilization, skew, spares, decap, chains, clock slew | `make check-layout-targets` | passes on the routed sector trial |
+| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | its sector half passes on the final sector (every mode and corner, skew 136 ps, 0 clock gates); the top's final database does not exist yet, so the target as a whole fails |
 | TopMetal2 spacing | `make check-tm2-spacing` | not run on a top GDS |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes in CI |
 
