@@ -237,8 +237,10 @@ Later changes
        be gated. The few use enables.
      - The floorplan and scan check in CI finds no clock-gate cell in the
        placed sector and fails on a copy with one added, and the A_DOUT
-       timing of R11 on the routed sector (0.885 ns). The check does not
-       read the top or the final netlists yet.
+       timing of R11 on the routed sector (0.885 ns). The layout targets
+       check counts clock-gate cells in both final databases and fails on a
+       bad sector database with one added; it finds none in the final
+       sector. The top's final database is not checked yet.
    * - C6
      - The top's placement missed setup by 0.70 ns (TNS -12.0 ns) with 46
        failing endpoints, every one in the E14 selection: 27 at cand_data
