@@ -89,3 +89,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - sector 2.098 mm2, top 11.094 mm2
+   * - top with the signed-off sector's views (top-route)
+     - 4534d44
+     - detailed route, not converged
+     - -0.838 at global route
+     - -24.7 at global route
+     - -0.047 at global route
+     - 0
+     - 2,353 after 6 router iterations
+     - 3,267.84 x 3,394.86 um die

@@ -330,3 +330,51 @@ border between them the route has none (reports/5_1_groute.txt)::
 
 The setup misses are the E12 to E13 paths again, now with 0.20 ns of clock
 skew and a data path 0.64 ns over its budget (runs/rtl-freeze.rst).
+
+Detailed routing of build/jtf_top
+---------------------------------
+
+Detailed routing started from that global route at eight threads, after
+decap insertion. The router's own counts (logs/5_2_route.log)::
+
+  iteration   violations   time
+  0           31,903       20 min
+  1           18,934       10 min
+  2           18,458       14 min
+  3            5,646       20 min
+  4            3,314       20 min
+  5            2,670       13 min
+
+The first pass left 11,970 Metal2 shorts. The report after iteration 5
+(reports/5_2_route_drc.rpt-5.rpt) puts 1,846 of the 2,670 violations in one
+250 x 250 um square and 1,096 in one 50 x 50 um square, at x 1,600 to 1,650
+um and y 200 to 250 um: the mouth of the vertical channel, where the four
+map buses turn into the south strip. Metal2 shorts and spacing are 1,710 of
+them, and the nets are the map receivers' registers (map, beat_last,
+map_beat) and the supply rails.
+
+The mouth was meant to stay free: global placement keeps the cluster
+finder's region out of it. A count of the placed cells of the global
+route's database over the mouth (x 1,448.6 to 1,809.1 um, y 204.1 to 294.8
+um) found 1,433 instances covering 76% of its area, among them the map
+receivers' registers and the buffers of repair, which belong to no region.
+So the rows where every vertical track was kept for the buses are the
+densest of the die, and the router has no room for both. The next run keeps
+the mouth free through every stage with a placement blockage, instead of
+leaving it out of one region only.
+
+Gate-level checks on the placed top of build/jtf_top
+----------------------------------------------------
+
+The netlist of the placed database (make sim-top-placed-netlist
+SIM_TOP_ODB=build/jtf_top/3_2_place.odb) with the four final sector
+netlists, under make check-scan-shift-top check-reset-x-top check-bist-gate
+SIM_TOP_NETLIST=build/checks_sim/jtf_top_placed.v::
+
+  scan jtf_top: 40 chains, 2117 flops and latches, lengths 63 to 368
+  SCAN PASS 40 chains, 496 shift cycles
+  RESET PASS no control output unknown after reset, 200 core cycles checked
+  BIST PASS March C- done, 5120 operations, no fail bit
+
+The placed netlist has no clock tree, so these runs do not cover the tree's
+buffers; the final netlist does not exist yet.

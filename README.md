@@ -12,12 +12,12 @@ pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
 
 ![Placed jtf_top](doc/images/jtf_top_placed.png)
 
-The picture is the placed top level (3,268.8 x 3,394.9 um): the four sectors
+The picture is the placed top level (3,267.8 x 3,394.9 um): the four sectors
 as grey abstracts in ring order, the cluster finder and control in the south
 strip, the segment input and pass-through in the west and east strips, and
 the five TopMetal2 supply taps (orange). It is drawn by `make readme-picture`
-from the placement with the top's scan chains stitched (build/jtf_top_scan,
-sources of commit d5a7a8c).
+from the placement of build/jtf_top, made with the signed-off sector's views
+and the sources of commit 4534d44.
 
 ## Targets and measured results
 
@@ -25,9 +25,10 @@ Sector figures come from the build jtf_sector (route at commit 45a00a3,
 post-route ECO at 19eff88, antenna stage and finish at bab28e9) and from its
 full sign-off run, SIGNOFF PASS, with the configuration of commit b82e5fb
 (figures in runs/signoff.csv, commit c04f5dd). Top figures come from the
-sources of commit d5a7a8c (builds jtf_top_c4 and jtf_top_scan, with the
-placed sector's views), and function figures from `make ci-function` in the
-clean-clone CI run of commit ada2ec7, which passed in 1,402 s. Each row names
+build jtf_top with the signed-off sector's views and the sources of commit
+4534d44 (placed timing from the earlier builds jtf_top_c4 and jtf_top_scan,
+commit d5a7a8c), and function figures from `make ci-function` in the
+clean-clone CI run of commit 4157396, which passed in 21.5 minutes. Each row names
 its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
 and 3% setup uncertainty, hold at the fast corner. jtf_sector is signed off;
 jtf_top is not, since it has no final database yet.
@@ -47,11 +48,13 @@ jtf_top is not, since it has no final database yet.
 | sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers (862 rules), LVS passes, 0 antenna violations | sign-off, runs/sector-route.rst |
 | sector static IR drop | at most 0.3% | 0.070% VDD, 0.042% VSS at 32.0 mW (typ, workload) | sign-off ir and power |
 | top placed WNS | no worse than -0.42 ns | -0.033 ns (TNS -0.033 ns), global route 0 overflows | runs/top-route.rst, build/jtf_top_c4 |
-| top WNS at global route after the tree | at least 0 | -0.947 ns, E12 to E13 (trial sector views) | runs/top-route.rst |
+| top WNS at global route after the tree | at least 0 | -0.838 ns (TNS -24.7 ns), E12 to E13, whose logic is 0.64 ns over its budget; hold -0.047 ns fast | runs/top-route.rst, runs/rtl-freeze.rst |
+| top global route | 0 overflows | 0 before and after repair and 1,864 sector diodes | runs/top-route.rst |
+| top detailed routing | 0 violations | not finished: 2,353 after 6 iterations (31,903 after the first), most at the vertical channel's mouth | runs/top-route.rst |
 | clock skew in a sector | at most 150 ps | 136 ps slow, 57 ps fast (final database, extracted) | runs/sector-route.rst |
 | SRAM read path (A_DOUT to word register) | positive | 0.882 ns | runs/sector-route.rst |
-| scan chains | at most 500 flops | sector 8 of at most 368; top 32 to 39 of at most 329, one clock each | build/jtf_sector, build/jtf_top_scan |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 336 (1.45%), 146.6 um | runs/sector-route.rst, runs/top-route.rst |
+| scan chains | at most 500 flops | sector 8 of at most 368; top 32 to 39 of at most 329, one clock each | build/jtf_sector, build/jtf_top |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 343 (1.54%), 144.7 um | runs/sector-route.rst, runs/top-route.rst |
 | decap | at least half of the free sites | sector 70.3% | runs/sector-route.rst |
 | sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: not run, no final database | runs/sector-route.rst |
 
@@ -74,13 +77,14 @@ through all eight chains and the four-state reset check pass.
 
 Open:
 
-- The top's detailed routing was stopped after a first pass that left
-  36,090 violations, two fifths of them Metal2 shorts; the global route
-  it follows keeps back little of Metal2, so the next run keeps back more
-  outside the vertical channel (runs/top-route.rst). Its setup at global route is
-  -0.947 ns (E12 to E13), and its sector clock pins are over their slew and
-  capacitance limits until the routed sector's views replace the placed
-  ones.
+- The top, built again with the signed-off sector's views (build/jtf_top),
+  routes globally without overflow, but its detailed routing had not
+  converged when this README was written: 2,353 violations after six
+  iterations, most of them in one 250 um square at the vertical channel's
+  mouth, which global placement leaves free but the map receivers'
+  registers and repair buffers then fill to 76% of its area. The next run
+  keeps the mouth free with a placement blockage through every stage
+  (runs/top-route.rst). So the top has no final database, GDS or views.
 - `signoff run` in full has not run at the top, and flat timing, the layout
   targets, TopMetal2 spacing and the gate-level BIST check need the top's
   final data, so they have not run on final data either.
@@ -103,9 +107,9 @@ a bad input kept in tests/cases/.
 
 | check | command | on the data run so far |
 |---|---|---|
-| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the placed top of build/jtf_top_scan with four trial sectors (40 chains); not run on a final top |
-| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top with trial sectors; the stuck cell sets fail bit 11 alone |
-| four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the placed top; not run on a final top |
+| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the placed top of build/jtf_top with four final sector netlists (40 chains); not run on a final top |
+| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top of build/jtf_top with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone (earlier placed top) |
+| four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the placed top of build/jtf_top; not run on a final top |
 | flat timing over both levels, every mode and corner | `make check-flat-timing` | not run on final data |
 | utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | its sector half passes on the final sector (every mode and corner, skew 136 ps, 0 clock gates); the top's final database does not exist yet, so the target as a whole fails |
 | TopMetal2 spacing | `make check-tm2-spacing` | not run on a top GDS |
