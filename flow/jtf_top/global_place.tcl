@@ -299,6 +299,13 @@ dict for {strip box} $strips {
 dict set boxes cluster [list [list $x0 $y0 $mouth_west $y1] [list $mouth_east $y0 $x1 $y1] \
   [list $mouth_west $y0 $mouth_east $mouth_south]]
 
+# The region keeps only the cluster finder out of the mouth. Cells of no
+# region (the map receivers, repair and tree buffers, diodes) then filled it
+# to 76% of its area, and the detailed router stalled there with the buses
+# (runs/top-route.rst). A placement blockage keeps every cell out, in this
+# and every later legalization.
+odb::dbBlockage_create $block $mouth_west $mouth_south $mouth_east $y1
+
 set report [open $::env(BUILD_DIR)/reports/3_1_strips.txt w]
 foreach strip {west west_north west_south east east_south cluster control} {
   set region [odb::dbRegion_create $block $strip]
