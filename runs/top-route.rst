@@ -359,9 +359,11 @@ route's database over the mouth (x 1,448.6 to 1,809.1 um, y 204.1 to 294.8
 um) found 1,433 instances covering 76% of its area, among them the map
 receivers' registers and the buffers of repair, which belong to no region.
 So the rows where every vertical track was kept for the buses are the
-densest of the die, and the router has no room for both. The next run keeps
-the mouth free through every stage with a placement blockage, instead of
-leaving it out of one region only.
+densest of the die, and the router has no room for both. Commit 356ec7b
+keeps the mouth free through every stage with a placement blockage, instead
+of leaving it out of one region only. A trial legalization of the placed
+database with the blockage moved every cell out of the mouth (mean
+displacement 9.2 um, at most 181.6 um); the flow has not run with it yet.
 
 Gate-level checks on the placed top of build/jtf_top
 ----------------------------------------------------

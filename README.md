@@ -82,9 +82,10 @@ Open:
   converged when this README was written: 2,353 violations after six
   iterations, most of them in one 250 um square at the vertical channel's
   mouth, which global placement leaves free but the map receivers'
-  registers and repair buffers then fill to 76% of its area. The next run
-  keeps the mouth free with a placement blockage through every stage
-  (runs/top-route.rst). So the top has no final database, GDS or views.
+  registers and repair buffers then fill to 76% of its area. Commit 356ec7b
+  keeps the mouth free with a placement blockage through every stage; the
+  flow has not run with it yet (runs/top-route.rst). So the top has no
+  final database, GDS or views.
 - `signoff run` in full has not run at the top, and flat timing, the layout
   targets, TopMetal2 spacing and the gate-level BIST check need the top's
   final data, so they have not run on final data either.
