@@ -37,7 +37,7 @@ set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slac
 if {$worst_setup < 0 || $worst_hold < 0} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp -repair_tns 0 -max_passes 5
+  repair_timing -setup -skip_last_gasp -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {

@@ -299,13 +299,6 @@ dict for {strip box} $strips {
 dict set boxes cluster [list [list $x0 $y0 $mouth_west $y1] [list $mouth_east $y0 $x1 $y1] \
   [list $mouth_west $y0 $mouth_east $mouth_south]]
 
-# The region keeps only the cluster finder out of the mouth. Cells of no
-# region (the map receivers, repair and tree buffers, diodes) then filled it
-# to 76% of its area, and the detailed router stalled there with the buses
-# (runs/top-route.rst). A placement blockage keeps every cell out, in this
-# and every later legalization.
-odb::dbBlockage_create $block $mouth_west $mouth_south $mouth_east $y1
-
 set report [open $::env(BUILD_DIR)/reports/3_1_strips.txt w]
 foreach strip {west west_north west_south east east_south cluster control} {
   set region [odb::dbRegion_create $block $strip]
@@ -334,6 +327,17 @@ close $report
 # high-fanout test nets inside the placer and then diverges. Those nets are
 # buffered after it, on placed cells.
 global_placement -density $place_density
+
+# The region keeps only the cluster finder out of the mouth. Cells that
+# join no region, the ones that repair, the trees and the diodes add after
+# this placement, then filled it to 76% of its area, and the detailed router
+# stalled there with the buses (runs/top-route.rst). A placement blockage
+# keeps every cell out in every later legalization. It goes in after global
+# placement: the placer counts a blockage as a fixed cell in every region,
+# and with it the small strips came out at negative utilization and the
+# placement diverged (GPL-0305).
+odb::dbBlockage_create $block $mouth_west $mouth_south $mouth_east $y1
+
 estimate_parasitics -placement
 repair_design
 move_off_sectors

@@ -21,6 +21,10 @@ proc route_overflow {text} {
 }
 
 # repair on routed lengths
+# Setup repair works on every violating endpoint here. Held to five passes
+# on the worst one, it left the cluster finder's E12 to E13 paths at
+# -0.838 ns (runs/top-route.rst), with most gates on them still of the
+# smallest drive.
 utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_first.rpt \
   -allow_congestion -verbose
@@ -28,7 +32,7 @@ set first_overflow [route_overflow [utl::teeStringEnd]]
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns 0 -max_passes 5
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $route_hold_margin
 move_off_sectors
 detailed_placement
@@ -83,7 +87,7 @@ set overflow [route_overflow [utl::teeStringEnd]]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns 0 -max_passes 5
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns 100 -verbose
 move_off_sectors
 detailed_placement
 utl::teeStringBegin
