@@ -6,7 +6,7 @@ worked through with concrete cases for normal operation, for limits, errors
 and mode changes, and for its budgets. Each fault below was shown with a
 failing case and checked against the plan and the kit's files, and the plan
 now carries every fix. Rows R1 to
-R13 come from the first plan. Rows C1 to C6 come from later changes to the
+R13 come from the first plan. Rows C1 to C7 come from later changes to the
 architecture, which were worked through in the same way.
 
 A fault is rated high when normal operation loses tracks, data or transfers,
@@ -258,3 +258,22 @@ Later changes
        mutants, and the top's placement with no failing endpoint (run record
        Top selection in two stages): the bench and its mutants pass in CI
        with the specification's latency of 16.
+   * - C7
+     - The top's global route with the final sector's views and the clock
+       tree built missed setup by 0.838 ns (TNS -24.7 ns). The 20 worst paths
+       ran from the E12 map registers through the start counts, the group
+       offsets' parallel prefix and the column select into the E13 column
+       and offset registers: a data path of 8.51 ns over about 40 cells
+       against a budget of 7.87 ns. The lanes' E14 rank registers missed by
+       up to 0.666 ns behind the fan-out trees of the binary group select.
+     - medium
+     - Change to the plan. E13 registers the start counts, the lower half
+       counts and a copy of the map; E14 adds the counts by parallel prefix
+       and registers each lane's group one-hot with the group offsets; the
+       lanes select the group's fields by AND and OR at E15 and search at
+       E16. The latency goes from 16 to 17 cycles, the limit, and
+       throughput stays at one crossing every three cycles.
+     - All twelve bench runs at a latency of 17 and 3 cycles a crossing, and
+       the mutants: the bench and its mutants pass in CI with the
+       specification's latency of 17. The top's timing with this RTL is in
+       the run records (Top route).

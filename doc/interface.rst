@@ -107,7 +107,7 @@ including during BIST, since the segments are stopped and restarted at
 crossing boundaries. The inputs are sampled at every core_clk edge. A
 crossing's map leaves its sector during the next crossing's slots, so after a
 pause in seg_frame the last crossing before it comes out only when frames
-resume. The latency of 16 cycles holds while frames run without a pause.
+resume. The latency of 17 cycles holds while frames run without a pause.
 
 The segment input register gates every seg_valid with a run gate that is
 loaded only in slot 0. The gate takes CONTROL.run (synchronized to core_clk)
@@ -177,9 +177,9 @@ start bin, lowest first. The first eight are placed as candidates 0 to 7 in
 that order and the rest are dropped. Places without a cluster are all zero.
 
 The candidates of the crossing whose slot 0 was sampled at edge t are driven
-from edge t + 15, so they are sampled at edges t + 16, t + 17 and t + 18, and
-cand_frame is high at edge t + 16. The latency from slot 0 to cand_frame is
-exactly 16 core_clk cycles and does not vary. After a core reset the outputs
+from edge t + 16, so they are sampled at edges t + 17, t + 18 and t + 19, and
+cand_frame is high at edge t + 17. The latency from slot 0 to cand_frame is
+exactly 17 core_clk cycles and does not vary. After a core reset the outputs
 are zero until the pipeline carries a crossing through.
 
 Pass-through bus

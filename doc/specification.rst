@@ -110,22 +110,25 @@ register samples slot 0 (E1). Every stage is a register stage at core_clk.
        for three cycles
    * - E13
      - top, south strip
-     - run starts, start counts per group (one sector's bins of one class),
-       group offsets; loaded twice a crossing, for places 0 to 3 and then 4
-       to 7
+     - run starts, start counts per group (one sector's bins of one class)
+       and per lower half group, and a copy of the map for the lanes; held,
+       like the map register, for three cycles
    * - E14
      - top, south strip
-     - four selection lanes find the group of each place and register its
-       window from the map register, the half of the group that holds the
-       place and its rank in that half, for places 0 to 3 in the first
-       cycle and places 4 to 7 in the second, both from the map that the
-       register holds for three cycles
+     - group offsets by parallel prefix over the registered counts, and for
+       each of four selection lanes the group that holds its place, one-hot;
+       loaded twice a crossing, for places 0 to 3 and then 4 to 7
    * - E15
+     - top, south strip
+     - the lanes register the window of that group from the map copy, the
+       half of the group that holds the place and its rank in that half,
+       for places 0 to 3 in the first cycle and places 4 to 7 in the second
+   * - E16
      - top, south strip
      - the lanes find each place's run in the registered half and give its
        position; places 0 to 3 are registered, and places 4 to 7 go
-       straight into the E16 register one cycle later
-   * - E16
+       straight into the E17 register one cycle later
+   * - E17
      - top, east strip
      - candidate output register
 
@@ -137,11 +140,14 @@ most of the period (section Sizes and margins). Between E3 and E4 only the
 one-hot decode of the registered base is done, so the bin register always
 belongs to the same slot as the word.
 
-The candidates are driven from E16 and sampled downstream one edge later,
-16 cycles after slot 0, against a limit of 17. The latency never varies.
+The candidates are driven from E17 and sampled downstream one edge later,
+17 cycles after slot 0, which is the limit. The latency never varies.
 Selection takes two stages because one did not fit the period once placed
-(E14 was 0.7 ns short at the slow corner), so one spare cycle is left for a
-boundary register that placement may need.
+(E14 was 0.7 ns short at the slow corner). The group offsets then take a
+stage of their own, after the counts, because counts, prefix and column
+select in one stage missed the period by 0.64 ns at the global route of
+the top with the tree built (runs/rtl-freeze.rst), which used the cycle
+that had been left spare.
 
 Sector partition
 ----------------
@@ -707,9 +713,9 @@ Latency
 
 Slot 0 is sampled at E1 (edge t). The sector pipeline adds E2 to E8, the
 beats take E9 to E11, the top's map register is loaded at E12, E13 counts
-the run starts, E14 and E15 select the clusters and E16 registers the
-candidates. E16 is edge t + 15, so cand_frame is sampled at t + 16. The
-latency is 16 cycles against the limit of 17.
+the run starts, E14 gives the group offsets, E15 and E16 select the
+clusters and E17 registers the candidates. E17 is edge t + 16, so
+cand_frame is sampled at t + 17. The latency is 17 cycles, the limit.
 
 Flop counts
 ~~~~~~~~~~~
@@ -761,14 +767,16 @@ Flop counts
 The sector's eight chains then hold 368 flops each. Eight chains of 500 hold
 4,000 flops, which covers NBINS = 40 (about 3,500 flops).
 
-The top's own flops are 2,117 at the synthesis with two selection stages:
-the segment input register and run gate (162), the pass-through (320), the
-map receive (865), the cluster finder (412), the candidate register (97) and
-the slave, link, TAP, BIST controller and synchronizers (261). Of the cluster
-finder's flops, 184 hold the four lanes' windows, halves and ranks at E14
-and 48 hold places 0 to 3 at E15. Each lane registers the 36-bit window of
-its own group only, never a copy of the map. Eight chains then hold 265
-flops each.
+The top's own flops are 2,758 at the synthesis with the offsets in a stage
+of their own: the segment input register and run gate (162), the
+pass-through (320), the map receive (865), the cluster finder (1,053), the
+candidate register (97) and the slave, link, TAP, BIST controller and
+synchronizers (261). Of the cluster finder's flops, 512 hold the copy of
+the map and 196 the counts, lower halves and full flags at E13, 109 the
+lanes' one-hot groups and the group offsets at E14, 184 the four lanes'
+windows, halves and ranks at E15 and 48 places 0 to 3 at E16. Each lane
+registers the 36-bit window of its own group only. Eight chains then hold
+345 flops each.
 
 IR drop
 ~~~~~~~

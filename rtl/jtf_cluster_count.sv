@@ -7,27 +7,14 @@ module jtf_cluster_count
   localparam int GROUPUNITS = NBINS / 2,
   localparam int HALFUNITS = GROUPUNITS / 2,
   localparam int NGROUPS = NCLASS * NSECTORS,
-  localparam int LEVELS = $clog2(NGROUPS),
   localparam int HALFW = $clog2(HALFUNITS + 1),
   localparam int GROUPW = $clog2(GROUPUNITS + 1)
 ) (
   input  logic [NCLASS-1:0][RINGBINS-1:0] class_map,
-  output logic [NGROUPS-1:0][NCAND-1:0]   prefix,
+  output logic [NGROUPS-1:0][NCAND-1:0]   group_count,
   output logic [NGROUPS-1:0][HALFW-1:0]   lower,
   output logic [NCLASS-1:0]               full
 );
-
-  // counts and offsets are thermometer codes saturating at NCAND, with bit i set when the count exceeds i
-  function automatic logic [NCAND-1:0] count_add(input logic [NCAND-1:0] a, input logic [NCAND-1:0] b);
-    logic [NCAND-1:0] sum;
-    for (int i = 0; i < NCAND; i++) begin
-      sum[i] = a[i] | b[i];
-      for (int p = 0; p < i; p++) begin
-        sum[i] = sum[i] | (a[p] & b[i-1-p]);
-      end
-    end
-    return sum;
-  endfunction
 
   function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
     return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
@@ -51,7 +38,6 @@ module jtf_cluster_count
   endfunction
 
   logic [NGROUPS-1:0][GROUPUNITS-1:0] occupied;
-  logic [NGROUPS-1:0][NCAND-1:0] group_count;
 
   // run starts, one unit per pair of bins, and one group per sector and class
   for (genvar k = 0; k < NCLASS; k++) begin : class_starts
@@ -83,28 +69,10 @@ module jtf_cluster_count
 
     assign total = GROUPW'(lower[g]) + GROUPW'(half[1]);
 
+    // thermometer code saturating at NCAND, with bit i set when the count exceeds i
     for (genvar i = 0; i < NCAND; i++) begin : saturate
       assign group_count[g][i] = total > GROUPW'(i);
     end
   end
-
-  // group offsets, parallel prefix
-  for (genvar l = 0; l <= LEVELS; l++) begin : level
-    logic [NGROUPS-1:0][NCAND-1:0] sum;
-
-    if (l == 0) begin : leaf
-      assign sum = group_count;
-    end else begin : node
-      for (genvar g = 0; g < NGROUPS; g++) begin : element
-        if ((g >> (l - 1)) % 2 == 1) begin : add
-          assign sum[g] = count_add(level[l-1].sum[g], level[l-1].sum[((g >> (l - 1)) << (l - 1)) - 1]);
-        end else begin : pass
-          assign sum[g] = level[l-1].sum[g];
-        end
-      end
-    end
-  end
-
-  assign prefix = level[LEVELS].sum;
 
 endmodule

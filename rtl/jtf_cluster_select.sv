@@ -16,7 +16,7 @@ module jtf_cluster_select
   input  logic                           core_clk,
   input  logic                           rst_n,
   input  logic                           late,
-  input  logic [NGROUPS-1:0]             column,
+  input  logic [NGROUPS-1:0]             here,
   input  logic [NGROUPS-1:0][RANKW-1:0]  offset,
   input  logic [NGROUPS-1:0][HALFW-1:0]  lower,
   input  logic [NGROUPS-1:0][WINDOW-1:0] window,
@@ -25,7 +25,6 @@ module jtf_cluster_select
 );
 
   logic [RANKW-1:0] place;
-  logic [NGROUPS-1:0] here;
   logic [GROUPW-1:0] group;
   logic valid;
   logic [WINDOW-1:0] span;
@@ -59,37 +58,31 @@ module jtf_cluster_select
   // place LANE in the first cycle of a crossing, place LANE + 4 in the second
   assign place = RANKW'(LANE) + (late ? RANKW'(NCAND / 2) : '0);
 
-  // the place lies in the group where its column steps up, and in none when it is unused
-  for (genvar g = 0; g < NGROUPS; g++) begin : locate
-    if (g == 0) begin : first
-      assign here[g] = column[g];
-    end else begin : other
-      assign here[g] = ~column[g-1] & column[g];
-    end
-  end
-
-  assign valid = column[NGROUPS-1];
+  // the place lies in the group whose bit of here is set, and in none when it is unused; with here one-hot,
+  // each field of that group is selected by AND and OR
+  assign valid = |here;
 
   always_comb begin
     group = '0;
+    span = '0;
+    span_full = 1'b0;
+    group_offset = '0;
+    group_lower = '0;
     for (int g = 0; g < NGROUPS; g++) begin
-      if (here[g]) begin
-        group = group | GROUPW'(g);
-      end
+      group = group | (GROUPW'(g) & {GROUPW{here[g]}});
+      span = span | (window[g] & {WINDOW{here[g]}});
+      span_full = span_full | (window_full[g] & here[g]);
+      group_offset = group_offset | (offset[g] & {RANKW{here[g]}});
+      group_lower = group_lower | (lower[g] & {HALFW{here[g]}});
     end
   end
-
-  assign span = window[group];
-  assign span_full = window_full[group];
-  assign group_offset = offset[group];
-  assign group_lower = lower[group];
 
   // half of the group that holds the place
   assign rank = place - group_offset;
   assign upper = valid && HALFW'(rank) >= group_lower;
   assign half_rank = upper ? rank - RANKW'(group_lower) : rank;
 
-  // E14: group window and half of the place
+  // E15: group window and half of the place
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
@@ -108,7 +101,7 @@ module jtf_cluster_select
     end
   end
 
-  // E15: search inside the half of the registered window
+  // E16: search inside the half of the registered window
   assign half = upper_q ? span_q[WINDOW-1:WINDOW-HALFWINDOW] : span_q[HALFWINDOW-1:0];
   assign half_full = span_full_q & ~upper_q;
   assign group_class = 2'(group_q / GROUPW'(NSECTORS));

@@ -288,7 +288,7 @@ module jtf_top
     );
   end
 
-  // E13 to E15: clusters around the ring
+  // E13 to E16: clusters around the ring
   jtf_cluster_finder u_cluster_finder (
     .core_clk       (core_clk),
     .rst_n          (core_rst_n_int),
@@ -298,7 +298,7 @@ module jtf_top
     .candidate_load (candidate_load)
   );
 
-  // E16: candidate output register
+  // E17: candidate output register
   jtf_candidate_output u_candidate_output (
     .core_clk       (core_clk),
     .rst_n          (core_rst_n_int),
