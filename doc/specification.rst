@@ -775,8 +775,9 @@ synchronizers (261). Of the cluster finder's flops, 512 hold the copy of
 the map and 196 the counts, lower halves and full flags at E13, 109 the
 lanes' one-hot groups and the group offsets at E14, 184 the four lanes'
 windows, halves and ranks at E15 and 48 places 0 to 3 at E16. Each lane
-registers the 36-bit window of its own group only. Eight chains then hold
-345 flops each.
+registers the 36-bit window of its own group only. Scan stitched by
+placement puts them in eight chains of one clock each: six core_clk chains
+of 432 to 436 flops, one fab_clk chain of 82 and one tck chain of 64.
 
 IR drop
 ~~~~~~~

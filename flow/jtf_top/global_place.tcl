@@ -285,9 +285,10 @@ foreach inst [$block getInsts] {
 }
 
 # The four map buses turn out of the vertical channel into the cluster
-# block: the rows below the channel's mouth take no cells in global
-# placement, so that the buses find horizontal tracks there. The region
-# keeps three boxes around that space.
+# block: the rows below the channel's mouth are to hold no cells, so that
+# the buses find horizontal tracks there. The region keeps three boxes
+# around that space; the legaliser keeps to them, while the global placer
+# sees only their bounding box (below).
 lassign [dict get $strips cluster] x0 y0 x1 y1
 set mouth_west [on_grid [expr {[lindex [dict get $outlines sw] 2] - [ord::microns_to_dbu $mouth_width]}] [$core xMin] $site_width 0]
 set mouth_east [on_grid [expr {[lindex [dict get $outlines se] 0] + [ord::microns_to_dbu $mouth_width]}] [$core xMin] $site_width 1]
@@ -327,6 +328,40 @@ close $report
 # high-fanout test nets inside the placer and then diverges. Those nets are
 # buffered after it, on placed cells.
 global_placement -density $place_density
+
+# The placer sees a region as its bounding box, so it spreads the cluster
+# finder over the mouth as well, at the strip's density. Legalized out of
+# the mouth in one step, those cells piled up at 90 to 100% of the rows
+# around it, and the global route overflowed there (770 overflows, most of
+# them within 200 um of the mouth, after 30 congestion iterations). Here
+# the rows level with the mouth close up instead: in that band, each half
+# of the strip between its end and the channel's centre is compressed into
+# the part between its end and the mouth's edge, so that every cell keeps
+# its order and the band's density rises evenly, by about a fifth.
+lassign [dict get $strips cluster] x0 y0 x1 y1
+set spread_moved 0
+set spread_max 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} continue
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {$cy < $mouth_south || $cy > $y1 || $cx < $x0 || $cx > $x1} continue
+  if {$cx < $channel_x} {
+    set new_cx [expr {$x0 + ($cx - $x0) * double($mouth_west - $x0) / ($channel_x - $x0)}]
+    set new_x [expr {min(round($new_cx - $width / 2.0), $mouth_west - $width)}]
+  } else {
+    set new_cx [expr {$x1 - ($x1 - $cx) * double($x1 - $mouth_east) / ($x1 - $channel_x)}]
+    set new_x [expr {max(round($new_cx - $width / 2.0), $mouth_east)}]
+  }
+  set shift [expr {abs($new_x - [$box xMin])}]
+  $inst setLocation $new_x [$box yMin]
+  incr spread_moved
+  set spread_max [expr {max($spread_max, $shift)}]
+}
+puts [format "mouth band: %d cells moved, at most %.1f um" $spread_moved [ord::dbu_to_microns $spread_max]]
 
 # The region keeps only the cluster finder out of the mouth. Cells that
 # join no region, the ones that repair, the trees and the diodes add after
