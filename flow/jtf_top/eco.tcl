@@ -35,10 +35,46 @@ foreach inst [$block getInsts] {
 set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 if {$worst_setup < 0 || $worst_hold < 0} {
-  remove_fillers
+  # Only the plain fill goes: the kit's decap cells are spacers too, and
+  # remove_fillers would take all of them with it.
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
   global_route -start_incremental
   repair_timing -setup -skip_last_gasp -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin
+  # Decap beside each new or changed cell makes room for the legaliser, which
+  # then moves only those cells.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set reach_y [expr {[$row_box yMax] - [$row_box yMin]}]
+  # room cleared on each side of such a cell (um)
+  set reach_x [ord::microns_to_dbu 6.0]
+  set decap_removed 0
+  foreach decap [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} continue
+    set other [$decap getBBox]
+    foreach box $changed {
+      if {[$other xMax] > [$box xMin] - $reach_x && [$other xMin] < [$box xMax] + $reach_x && \
+          [$other yMax] > [$box yMin] - $reach_y && [$other yMin] < [$box yMax] + $reach_y} {
+        odb::dbInst_destroy $decap
+        incr decap_removed
+        break
+      }
+    }
+  }
+  puts $report "fill cells removed $fill_removed, cells new or changed [llength $changed], decap cells cleared beside them $decap_removed"
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
