@@ -285,10 +285,10 @@ foreach inst [$block getInsts] {
 }
 
 # The four map buses turn out of the vertical channel into the cluster
-# block: the rows below the channel's mouth are to hold no cells, so that
-# the buses find horizontal tracks there. The region keeps three boxes
-# around that space; the legaliser keeps to them, while the global placer
-# sees only their bounding box (below).
+# block: the rows below the channel's mouth are to hold none of the
+# placed logic, so that the buses find horizontal tracks there. The region
+# keeps three boxes around that space, but the global placer sees only
+# their bounding box (below).
 lassign [dict get $strips cluster] x0 y0 x1 y1
 set mouth_west [on_grid [expr {[lindex [dict get $outlines sw] 2] - [ord::microns_to_dbu $mouth_width]}] [$core xMin] $site_width 0]
 set mouth_east [on_grid [expr {[lindex [dict get $outlines se] 0] + [ord::microns_to_dbu $mouth_width]}] [$core xMin] $site_width 1]
@@ -363,15 +363,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "mouth band: %d cells moved, at most %.1f um" $spread_moved [ord::dbu_to_microns $spread_max]]
 
-# The region keeps only the cluster finder out of the mouth. Cells that
-# join no region, the ones that repair, the trees and the diodes add after
-# this placement, then filled it to 76% of its area, and the detailed router
-# stalled there with the buses (runs/top-route.rst). A placement blockage
-# keeps every cell out in every later legalization. It goes in after global
-# placement: the placer counts a blockage as a fixed cell in every region,
-# and with it the small strips came out at negative utilization and the
-# placement diverged (GPL-0305).
-odb::dbBlockage_create $block $mouth_west $mouth_south $mouth_east $y1
+# No placement blockage over the mouth. One that kept every cell out through
+# every later legalization (commit 356ec7b) made the legaliser put the
+# repeaters of the map buses, which repair strings down the channel, in the
+# rows just below it: the rows there reached 80 to 120% of their area at
+# global route, and the detailed router was left with 2,559 violations
+# after seven iterations, nine tenths of them in those rows
+# (runs/top-c7.rst). With the band closed up and no blockage, the mouth
+# holds only the repeaters, 45 to 90% of the rows at the channel's foot,
+# and the rows below it 40 to 77%.
 
 estimate_parasitics -placement
 repair_design
