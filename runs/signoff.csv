@@ -1,8 +1,8 @@
 name,figure,value
 jtf_sector,bench_cycles_per_crossing,3
-jtf_sector,bench_latency_cycles,16
-jtf_sector,bench_max_latency_cycles,16
-jtf_sector,bench_min_latency_cycles,16
+jtf_sector,bench_latency_cycles,17
+jtf_sector,bench_max_latency_cycles,17
+jtf_sector,bench_min_latency_cycles,17
 jtf_sector,cell_area_um2,424459
 jtf_sector,core_area_um2,2.07317e+06
 jtf_sector,die_area_um2,2.09795e+06
