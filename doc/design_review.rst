@@ -256,8 +256,9 @@ Later changes
        at one crossing every three cycles.
      - All twelve bench runs at a latency of 16 and 3 cycles a crossing,
        mutants, and the top's placement with no failing endpoint (run record
-       Top selection in two stages): the bench and its mutants pass in CI
-       with the specification's latency of 16.
+       Top selection in two stages): the bench and its mutants passed in CI
+       with the specification's latency of 16, which row C7 later raised to
+       17.
    * - C7
      - The top's global route with the final sector's views and the clock
        tree built missed setup by 0.838 ns (TNS -24.7 ns). The 20 worst paths
@@ -275,5 +276,7 @@ Later changes
        throughput stays at one crossing every three cycles.
      - All twelve bench runs at a latency of 17 and 3 cycles a crossing, and
        the mutants: the bench and its mutants pass in CI with the
-       specification's latency of 17. The top's timing with this RTL is in
-       the run records (Top route).
+       specification's latency of 17. The top's global route with this RTL
+       on the final sector's views meets setup, +0.059 ns (run record Top
+       with the offsets in their own stage); its routed timing is not
+       known yet.

@@ -80,9 +80,9 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - 0 (sign-off DRC and LVS pass)
      - 1,449.12 x 1,447.74 um die, 49.43%
-   * - RTL freeze, not declared yet (rtl-freeze)
-     - 027ca35, the RTL unchanged since
-     - die outlines fixed; E13 change called for
+   * - RTL freeze (rtl-freeze)
+     - def26c1
+     - RTL frozen after the offsets' own stage; die outlines fixed
      - n/a
      - n/a
      - n/a
@@ -97,4 +97,31 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - -0.047 at global route
      - 0
      - 2,353 after 6 router iterations
+     - 3,267.84 x 3,394.86 um die
+   * - sector rebuilt from synthesis, full sign-off (top-c7)
+     - def26c1 for the flow, be14f43 for the sign-off record
+     - final database, GDS, views; SIGNOFF PASS
+     - +0.511 sign-off (+0.069 flow)
+     - 0
+     - +0.043 sign-off
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 1,449.12 x 1,447.74 um die, 49.43%
+   * - top on views of the sector after its tree (top-c7, build jtf_top_cv)
+     - def26c1, then 9ae32ee
+     - global route; detailed route stopped after its iteration 7
+     - +0.068 at global route
+     - 0
+     - -0.010 at global route
+     - 770 first, 0 with the mouth's band closed up
+     - 2,559 after router iteration 7
+     - 3,267.84 x 3,394.86 um die
+   * - top with the signed-off sector's views (top-c7, build jtf_top)
+     - ba7ff42
+     - detailed route, still running at 32 violations
+     - +0.059 at global route
+     - 0
+     - -0.031 at global route
+     - 0
+     - 32 after router iteration 26, all shorts to supply via stacks
      - 3,267.84 x 3,394.86 um die

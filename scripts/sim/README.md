@@ -38,6 +38,23 @@ stitched, and the top netlist was written from the placed top
 | reset, sector | routed sector trial | pass |
 | reset, top | placed top with the sector trial | pass |
 
+Run again on the placed top of commit ba7ff42 (build/jtf_top, the RTL with
+the offsets' own stage) with the four final sector netlists, by `make
+sim-top-placed-netlist SIM_TOP_ODB=build/jtf_top/3_2_place.odb` and `make
+check-scan-shift-top check-reset-x-top check-bist-gate
+SIM_TOP_NETLIST=build/checks_sim/jtf_top_placed.v`, and on the final
+sector netlist by `make check-scan-shift-sector check-reset-x-sector`:
+
+| check | netlists | result |
+|---|---|---|
+| scan shift, sector | final sector | pass: 8 chains, 496 shift cycles |
+| scan shift, top | placed top of ba7ff42 with the final sectors | pass: 40 chains, 564 shift cycles; chains 32 to 37 of 432 to 436 core_clk flops, 38 of 82 fab_clk flops, 39 of 64 tck flops |
+| BIST | placed top of ba7ff42 with the final sectors | pass: 5,120 operations, no fail bit |
+| reset, sector | final sector | pass |
+| reset, top | placed top of ba7ff42 with the final sectors | pass |
+
+The failing cases were not run again on these netlists.
+
 | case | bad input | result |
 |---|---|---|
 | scan shift | tests/cases/sim_scan_unchained_flop.v, a flop that no chain reaches | fails: h0 is on no chain |
