@@ -118,10 +118,10 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 3,267.84 x 3,394.86 um die
    * - top with the signed-off sector's views (top-c7, build jtf_top)
      - ba7ff42
-     - detailed route, still running at 32 violations
+     - detailed route at 0 violations; antenna rounds still running
      - +0.059 at global route
      - 0
      - -0.031 at global route
      - 0
-     - 32 after router iteration 26, all shorts to supply via stacks
+     - 0 after router iteration 30, before the antenna rounds
      - 3,267.84 x 3,394.86 um die

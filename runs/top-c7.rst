@@ -204,23 +204,29 @@ threads, after decap insertion. The router's counts by iteration
   violations   66   57   56   74   48   45   39   36   36   34   34   32   32
 
 Iteration 3 came to 1,819 against 4,395 with the blockage, and iteration 7
-to 200 against 2,559. The first 27 iterations took 54 minutes. The report
-after iteration 25 (reports/5_2_route_drc.rpt-25.rpt) lists 32 violations,
-all of them shorts between a signal wire and VDD or VSS, 22 on Metal2, 7 on
-Metal3 and 3 on Metal4, spread over the cluster strip (x 1,066 to 2,082 um,
-y 86 to 231 um). The supply shapes there, read from the global route's
-database, are the via stacks that join the Metal1 rails to the 10 um wide
-TopMetal1 straps: at every rail of the strap's net (every 7.56 um along the
-strap) a via array 9.7 um wide and 0.3 um tall on each cut layer from Via1
-up, with its enclosures on Metal2 to Metal4 and a pad on Metal5. The cells' pins under a strap
-have no access left but through those pads, and the router's later
-iterations no longer reduce that count. Detailed routing was still running
-(iteration 27 of at most 64, followed by up to two antenna rounds) when
-this record was written, so the top has no routed database yet.
+to 200 against 2,559. The report after iteration 25 (reports/5_2_route_drc.rpt-25.rpt)
+listed 32 violations, all of them shorts between a signal wire and VDD or
+VSS, 22 on Metal2, 7 on Metal3 and 3 on Metal4, spread over the cluster
+strip (x 1,066 to 2,082 um, y 86 to 231 um). The supply shapes there, read
+from the global route's database, are the via stacks that join the Metal1
+rails to the 10 um wide TopMetal1 straps: at every rail of the strap's net
+(every 7.56 um along the strap) a via array 9.7 um wide and 0.3 um tall on
+each cut layer from Via1 up, with its enclosures on Metal2 to Metal4 and a
+pad on Metal5, so a cell's pins under a strap have little access left. The
+router's next stubborn-tiles iteration (27) then cleared all but one, and
+iteration 30 ended with none::
 
-What this calls for, not yet done: keep the logic cells out from under the
-straps' via stacks in the rows (a placement blockage of the strap's width
-over the rows in the strips), or move the cells of the remaining shorts out
-from under the straps in a scripted ECO stage on the routed database and
-route their nets again. The route stage should also end its iterations
-once the count stops falling, rather than run to the router's limit of 64.
+  iteration    27  28  29  30
+  violations   1   1   1   0
+
+in 58 minutes of detailed routing (DRT-0267). The antenna check after it
+found 123 nets over the ratio (logs/5_2_route.log, ANT-0002), and the
+stage's antenna rounds (diodes, then the router again) were running when
+this record was written.
+
+The first antenna round put diodes beside the 123 nets' gates with every
+free site already taken by decap, so the legaliser moved routed cells to
+make room, and the router's first pass after it came back with 8,714
+violations. The sector's route stage avoids that by clearing decap beside
+each gate before its diodes go in (flow/jtf_sector/route.tcl); the top's
+stage does not yet.

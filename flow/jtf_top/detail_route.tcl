@@ -31,9 +31,49 @@ set route_args [list -output_drc $::env(BUILD_DIR)/reports/5_2_route_drc.rpt -dr
 detailed_route {*}$route_args
 
 # Diodes for the top's own nets that still break the rule, then the router
-# again: each round costs a pass of the router.
+# again: each round costs a pass of the router. Decap beside each gate that
+# breaks the rule makes room first, as in the sector's route stage: with
+# every free site taken, the first round's diodes (123 nets) made the
+# legaliser move routed cells, and the router's next pass came back with
+# 8,714 violations (runs/top-c7.rst).
+set room_x 6.0
+proc antenna_gates {report} {
+  set gates {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst pin]} {
+      dict set gates $inst 1
+    }
+  }
+  close $channel
+  return [dict keys $gates]
+}
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
 set rounds 0
 while {[check_antennas -report_file $::env(BUILD_DIR)/reports/5_2_antennas_$rounds.rpt] && $rounds < 2} {
+  set boxes {}
+  foreach name [antenna_gates $::env(BUILD_DIR)/reports/5_2_antennas_$rounds.rpt] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - [ord::microns_to_dbu $room_x]}] [expr {[$box yMin] - $row_height}] \
+      [expr {[$box xMax] + [ord::microns_to_dbu $room_x]}] [expr {[$box yMax] + $row_height}]]
+  }
+  set removed 0
+  foreach decap [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} continue
+    set other [$decap getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+        odb::dbInst_destroy $decap
+        incr removed
+        break
+      }
+    }
+  }
+  puts "antenna round $rounds: decap cells taken out beside [llength $boxes] gates: $removed"
   repair_antennas sg13g2_antennanp
   check_placement -verbose
   global_connect

@@ -49,7 +49,7 @@ jtf_top is not, since it has no final database yet.
 | top placed WNS | no worse than -0.42 ns | +0.007 ns after repair (-0.93 ns before it, E13 to E14) | runs/top-c7.rst |
 | top WNS at global route after the tree | at least 0 | +0.059 ns (TNS 0); hold -0.031 ns fast, left to the ECO | runs/top-c7.rst |
 | top global route | 0 overflows | 0 before and after repair and 1,846 sector diodes | runs/top-c7.rst |
-| top detailed routing | 0 violations | not finished: 32 after 27 iterations (27,331 after the first), every one a signal wire shorted to a supply via stack under a TopMetal1 strap | runs/top-c7.rst |
+| top detailed routing | 0 violations | 0 after 31 iterations (27,331 after the first), 58 minutes at eight threads; the antenna rounds that follow were still running | runs/top-c7.rst |
 | clock skew in a sector | at most 150 ps | 136 ps slow, 57 ps fast (final database, extracted) | runs/sector-route.rst |
 | SRAM read path (A_DOUT to word register) | positive | 0.882 ns | runs/sector-route.rst |
 | scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each | runs/top-c7.rst |
@@ -80,13 +80,12 @@ chains), the four-state reset check and March C- from the TAP pass.
 
 Open:
 
-- The top's detailed routing (build/jtf_top, commit ba7ff42) came down from
-  27,331 violations to 32 in 27 iterations and was still running when this
-  README was written. The 32 are all signal wires shorted to the via stacks
-  that join the Metal1 rails to the TopMetal1 straps, where cells stand
-  under a strap; the router no longer reduces them. Keeping cells out from
-  under the stacks, or a scripted ECO that moves those cells, is the next
-  work (runs/top-c7.rst).
+- The top's detailed routing (build/jtf_top, commit ba7ff42) reached 0
+  violations in 31 iterations, but the antenna check after it found 123
+  nets over the ratio, and the stage's antenna rounds (diodes, then the
+  router again) were still running when this README was written: the
+  first round's diodes moved routed cells, and its first router pass came
+  back with 8,714 violations (runs/top-c7.rst).
 - So the top has no final database, GDS or views, `signoff run` in full
   has not run at the top, and flat timing, the layout targets, TopMetal2
   spacing and the gate-level checks on a final top netlist have not run
