@@ -62,7 +62,8 @@ placement instead: in that 90 um band, each half of the cluster strip is
 compressed into the part beside the mouth, which keeps every cell's order
 and raises the band's density by about a fifth (3,828 cells moved, at most
 188.5 um). The same placement legalized with the blockage then had the
-rows under the mouth at 55 to 96% and the band at 60 to 80%. The global
+rows under the mouth at 50 to 96% in 50 um bins and the band mostly at 50
+to 80%. The global
 route of the run with that change (reports/5_1_groute.txt)::
 
   overflow before repair 0, after repair and diodes 0
@@ -84,16 +85,18 @@ counts by iteration (logs/5_2_route.log)::
 
 It was stopped there, at about 10 minutes an iteration and 150 fewer
 violations each. The report after iteration 5 (reports/5_2_route_drc.rpt-5.rpt)
-put 2,538 of its 2,855 violations in one 250 um square and 2,303 of them in
+put 2,538 of its 2,855 violations in one 250 um square and 2,461 of them in
 x 1,550 to 1,700 um, y 100 to 200 um: the rows just below the mouth's
-blockage. Three quarters were Metal2 shorts and spacing; the nets were the
+blockage. Three quarters were shorts, and two thirds lay on Metal2; the
+nets there were the
 lanes' window inputs, the map receivers' map and beat_last outputs and the
 supply rails. A count of the cells of the global route's database in that
 box found 334 buffers among about 700 cells (buffers counted to y 210 um),
-208 of them wire repeaters driven by other repeaters: the chains that repair
-strings down the vertical channel on the map buses. Their last repeaters would stand in the mouth;
-with the blockage the legaliser puts them in the nearest rows below it,
-which came to up to 118% of their area in 25 um bins.
+208 of them wire repeaters driven by other repeaters: the chains that
+repair strings down the vertical channel on the map buses. Their last
+repeaters would stand in the mouth; with the blockage the legaliser puts
+them in the nearest rows below it, which came to up to 118% of their area
+in 25 um bins.
 
 A trial placement without the blockage (the same global placement with the
 band closed up, then the detailed placement stage). In 25 um bins over the
@@ -168,13 +171,13 @@ Sector sign-off
 The first full run on the rebuilt GDS (signoff run signoff/jtf_sector.toml
 -j 4) passed 28 checks and failed record: runs/signoff.csv held the bench
 latency of 16, and the sector's bench figures come from the chip bench,
-whose latency is now 17. Every other figure equalled the recorded one.
+whose latency is now 17. The other 15 recorded figures passed.
 With the record at 17 (commit be14f43), the second full run (-j 3)::
 
   SIGNOFF PASS jtf_sector: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
-with setup +0.511 ns, hold +0.043 ns, 0 DRC markers (1,523 s for DRC
-alone), IR drop 0.070% at 32.0 mW.
+with setup +0.511 ns, hold +0.043 ns, 0 DRC markers (DRC ended 1,523 s
+into the run), IR drop 0.070% at 32.0 mW.
 
 Back-end scripts on an unrouted trial
 -------------------------------------
@@ -228,5 +231,6 @@ The first antenna round put diodes beside the 123 nets' gates with every
 free site already taken by decap, so the legaliser moved routed cells to
 make room, and the router's first pass after it came back with 8,714
 violations. The sector's route stage avoids that by clearing decap beside
-each gate before its diodes go in (flow/jtf_sector/route.tcl); the top's
-stage does not yet.
+each gate before its diodes go in (flow/jtf_sector/route.tcl). Commit
+7142b11 does the same in the top's stage; the run of this record began
+before it and goes on without it.

@@ -137,6 +137,10 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | `make top-views` | the top's abstract LEF and a Liberty model for each corner, a session each, from the final database |
 | `make signoff` | `signoff run` in full at the sector and then the top, and the own checks with their failing cases |
 
+A top trial can run in a build folder of its own on other sector views,
+for instance those of the sector's clock tree database: `make top-route_global
+TOP_BUILD=build/jtf_top_NAME TOP_SECTOR_VIEWS=FOLDER` (runs/top-c7.rst).
+
 build/ is meant to be a link to a cache folder; every stage rebuilds when the
 content of its inputs changes.
 
