@@ -229,8 +229,14 @@ this record was written.
 
 The first antenna round put diodes beside the 123 nets' gates with every
 free site already taken by decap, so the legaliser moved routed cells to
-make room, and the router's first pass after it came back with 8,714
-violations. The sector's route stage avoids that by clearing decap beside
-each gate before its diodes go in (flow/jtf_sector/route.tcl). Commit
+make room, and the router's passes after it came back with::
+
+  iteration    0      1      2      3    4    5   6   7
+  violations   8,714  1,860  1,566  493  240  95  60  57
+
+and were still running when work on this record stopped (at most 64
+iterations, then the antenna check again and at most one more round).
+The sector's route stage avoids that by clearing decap beside each gate
+before its diodes go in (flow/jtf_sector/route.tcl). Commit
 7142b11 does the same in the top's stage; the run of this record began
 before it and goes on without it.
