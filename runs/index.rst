@@ -99,7 +99,7 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 2,353 after 6 router iterations
      - 3,267.84 x 3,394.86 um die
    * - sector rebuilt from synthesis, full sign-off (top-c7)
-     - def26c1 for the flow, be14f43 for the sign-off record
+     - df61314 for the flow, be14f43 for the sign-off record
      - final database, GDS, views; SIGNOFF PASS
      - +0.511 sign-off (+0.069 flow)
      - 0

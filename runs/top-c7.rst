@@ -12,8 +12,8 @@ routing on).
 Sector rebuilt
 --------------
 
-The build folder was empty, so the sector ran again from synthesis with the
-sources and scripts of its sign-off (no file of the sector's RTL, scripts
+The build folder was empty, so the sector ran again from synthesis, at
+commit df61314, with the sources and scripts of its sign-off (no file of the sector's RTL, scripts
 or constraints has changed since). Its route stage, from the log::
 
   route took 5092 s

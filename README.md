@@ -14,8 +14,8 @@ pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
 
 The picture is the placed top level (3,267.84 x 3,394.86 um): the four
 sectors as grey abstracts in ring order, the cluster finder and control in
-the south strip, with the rows level with the vertical channel's mouth kept
-clear of placed logic, the segment input and pass-through in the west and
+the south strip, with the rows level with the vertical channel's mouth left
+to the map buses' repeaters, the segment input and pass-through in the west and
 east strips, and the five TopMetal2 supply taps (orange). It is drawn by
 `make readme-picture` from the placement of build/jtf_top, made with the
 signed-off sector's views and the sources of commit ba7ff42.
@@ -23,7 +23,7 @@ signed-off sector's views and the sources of commit ba7ff42.
 ## Targets and measured results
 
 Sector figures come from the build jtf_sector, rebuilt from synthesis at
-commit def26c1 with the same sources and scripts as its earlier sign-off
+commit df61314 with the same sources and scripts as its earlier sign-off
 (every flow figure repeated exactly), and from its full sign-off run at
 commit be14f43, SIGNOFF PASS (figures in runs/signoff.csv). Top figures come
 from the build jtf_top with the signed-off sector's views and the sources of
