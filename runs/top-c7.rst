@@ -231,8 +231,8 @@ The first antenna round put diodes beside the 123 nets' gates with every
 free site already taken by decap, so the legaliser moved routed cells to
 make room, and the router's passes after it came back with::
 
-  iteration    0      1      2      3    4    5   6   7
-  violations   8,714  1,860  1,566  493  240  95  60  57
+  iteration    0      1      2      3    4    5   6   7   8   9   10
+  violations   8,714  1,860  1,566  493  240  95  60  57  56  56  44
 
 and were still running when work on this record stopped (at most 64
 iterations, then the antenna check again and at most one more round).
