@@ -44,6 +44,9 @@ if {$worst_setup < 0 || $worst_hold < 0} {
       incr fill_removed
     }
   }
+  # Repairs see the extracted wires; the nets that they split or create get
+  # estimates from their placement, as in the sector's ECO.
+  est::set_parasitics_src placement
   global_route -start_incremental
   repair_timing -setup -skip_last_gasp -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin
