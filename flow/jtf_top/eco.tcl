@@ -32,6 +32,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
+set router_ran 0
 set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 if {$worst_setup < 0 || $worst_hold < 0} {
@@ -106,6 +107,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     }
   }
   global_route -end_incremental
+  set router_ran 1
   detailed_route -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt -verbose 1
   filler_placement $fill_masters
   global_connect
@@ -113,8 +115,78 @@ if {$worst_setup < 0 || $worst_hold < 0} {
 } else {
   puts $report "no misses: the database is unchanged"
 }
-puts $report "router violations [drt::detailed_route_num_drvs]"
-puts $report "antenna violations [check_antennas -report_file $::env(BUILD_DIR)/reports/6_antennas.rpt]"
+
+# Antenna rounds on what the route stage and the repairs above left, as in
+# the route stage: decap beside each gate that breaks the rule makes room,
+# then diodes and the router again. A diode beside one gate of a long net
+# does not always protect its other gates, whose wires join the diode only
+# on a higher layer, so the route stage's last check can leave nets over.
+# As in the sector's antenna stage, nets within 30% of the limit get a
+# diode in the same round, and no jumper moves a route.
+set room_x 6.0
+set antenna_ratio_margin 30
+set antenna_max_rounds 4
+proc antenna_gates {report} {
+  set gates {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst pin]} {
+      dict set gates $inst 1
+    }
+  }
+  close $channel
+  return [dict keys $gates]
+}
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set antenna_rounds 0
+while {[check_antennas -report_file $::env(BUILD_DIR)/reports/6_eco_antennas_$antenna_rounds.rpt] && $antenna_rounds < $antenna_max_rounds} {
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+  set boxes {}
+  foreach name [antenna_gates $::env(BUILD_DIR)/reports/6_eco_antennas_$antenna_rounds.rpt] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - [ord::microns_to_dbu $room_x]}] [expr {[$box yMin] - $row_height}] \
+      [expr {[$box xMax] + [ord::microns_to_dbu $room_x]}] [expr {[$box yMax] + $row_height}]]
+  }
+  set removed 0
+  foreach decap [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} continue
+    set other [$decap getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+        odb::dbInst_destroy $decap
+        incr removed
+        break
+      }
+    }
+  }
+  puts $report "antenna round $antenna_rounds: fill cells removed $fill_removed, decap cells taken out beside [llength $boxes] gates: $removed"
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_ratio_margin -diode_only
+  check_placement -verbose
+  global_connect
+  set router_ran 1
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/6_eco_antenna_drc_$antenna_rounds.rpt -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  incr antenna_rounds
+}
+
+# The router's count exists only once it has run in this stage.
+if {$router_ran} {
+  puts $report "router violations [drt::detailed_route_num_drvs]"
+} else {
+  puts $report "router violations: the router did not run in this stage"
+}
+puts $report "antenna rounds $antenna_rounds, violations [check_antennas -report_file $::env(BUILD_DIR)/reports/6_antennas.rpt]"
 close $report
 
 # The database, DEF and netlist; the final extraction runs on them in a
