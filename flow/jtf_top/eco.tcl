@@ -49,7 +49,11 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   # estimates from their placement, as in the sector's ECO.
   est::set_parasitics_src placement
   global_route -start_incremental
-  repair_timing -setup -skip_last_gasp -repair_tns 100
+  est::set_parasitics_src placement
+  # Buffers are not removed, as in the sector's ECO: the merged net would
+  # need an estimate from global routes, which a routed database loaded
+  # here has only in part (RSZ-0074 on the first buffer tried).
+  repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin
   # Decap beside each new or changed cell makes room for the legaliser, which
   # then moves only those cells.
