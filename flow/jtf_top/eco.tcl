@@ -33,6 +33,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 set router_ran 0
+# The router's passes in this stage end after iteration 10. In the first
+# run of this stage the repairs' 26 cells left 447 violations after the
+# first pass, 5 after iteration 8, and the stubborn-tiles passes then held
+# at 5 for eight more iterations of about four minutes each; what is left
+# at the end stands in the report of the last pass and goes to sign-off.
+set eco_route_args [list -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1]
 set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 if {$worst_setup < 0 || $worst_hold < 0} {
@@ -112,7 +118,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   }
   global_route -end_incremental
   set router_ran 1
-  detailed_route -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt -verbose 1
+  detailed_route {*}$eco_route_args -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt
   filler_placement $fill_masters
   global_connect
   puts $report "nets routed again [dict size $touched]"
@@ -178,7 +184,7 @@ while {[check_antennas -report_file $::env(BUILD_DIR)/reports/6_eco_antennas_$an
   check_placement -verbose
   global_connect
   set router_ran 1
-  detailed_route -output_drc $::env(BUILD_DIR)/reports/6_eco_antenna_drc_$antenna_rounds.rpt -verbose 1
+  detailed_route {*}$eco_route_args -output_drc $::env(BUILD_DIR)/reports/6_eco_antenna_drc_$antenna_rounds.rpt
   filler_placement $fill_masters
   global_connect
   incr antenna_rounds
