@@ -62,3 +62,19 @@ input_ns = [0.0, 3.7]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
+
+# register-map bits that no register drives: the identification value
+# 0x4A544631, control bit 0, the threshold in bits 3:0 and the status in bits
+# 11:8 and 3:0 leave these 15 bits of ahb_hrdata zero in every read (interface
+# specification, AHB-Lite slave, register map); table-window reads get ERROR
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[6]", "ahb_hrdata[7]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[15]",
+  "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]",
+  "ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "read-as-zero bits of the register map: no register of the interface specification has a bit there, and a table-window read gets ERROR"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: an address phase is taken for NONSEQ and SEQ, which ahb_htrans[1] alone tells from IDLE and BUSY; both of those get a zero-wait OKAY (interface specification, AHB-Lite slave)"
