@@ -78,3 +78,57 @@ reason = "read-as-zero bits of the register map: no register of the interface sp
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite: an address phase is taken for NONSEQ and SEQ, which ahb_htrans[1] alone tells from IDLE and BUSY; both of those get a zero-wait OKAY (interface specification, AHB-Lite slave)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are replaced and stitched by placement in the top's flow; the RTL declares the chain ports and ties scan_out low"
+
+# clock-domain crossings (interface specification, clocks and resets: the
+# three clocks are asynchronous to each other)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.link_req", "u_control.u_ahb_slave.run", "u_control.u_bist_controller.bist_done",
+  "u_control.u_bist_controller.bist_running", "u_control.u_link_receiver.link_ack", "u_control.u_link_receiver.link_full",
+  "u_control.u_load_distributor.core_threshold", "u_control.u_tap.bist_request", "u_control.u_link_receiver.core_ready"]
+reason = "single-bit levels and the link's request and acknowledge, each into a two-flop synchronizer (jtf_sync2) of the receiving clock; the threshold is held while the core runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_control.u_core_reset_sync.stage1", "u_control.u_core_reset_sync.stage2"]
+reason = "asynchronous core reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_control.u_fab_reset_sync.stage1", "u_control.u_fab_reset_sync.stage2"]
+reason = "asynchronous fabric reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_control.u_tap_reset_sync.stage1", "u_control.u_tap_reset_sync.stage2"]
+reason = "asynchronous TAP reset, released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_slave.link_sl", "u_control.u_ahb_slave.link_sector", "u_control.u_ahb_slave.link_kind",
+  "u_control.u_ahb_slave.link_half", "u_control.u_ahb_slave.link_addr", "u_control.u_ahb_slave.link_data"]
+to = ["u_control.u_link_receiver.write_sl", "u_control.u_link_receiver.write_sector", "u_control.u_link_receiver.write_kind",
+  "u_control.u_link_receiver.write_half", "u_control.u_link_receiver.write_addr", "u_control.u_link_receiver.write_data"]
+reason = "the link's request words are held from the request's toggle until its acknowledge returns; the core takes them behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sector*.bist_fail"]
+to = ["u_control.u_tap.data_shift"]
+reason = "the fail bits hold while BIST done is set, and the TAP's data register takes them only behind the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "receive[*].u_map_receive.map", "u_cluster_finder.map_q", "u_sector*.scan_out",
+  "u_segment_input.seg_phi_q", "u_control.u_ahb_slave.link_data"]
+to = ["u_sector*.scan_in", "scan_out"]
+reason = "scan paths: chain ports and the flops at the chain ends; they move data only in shift mode, where each chain has one clock"
