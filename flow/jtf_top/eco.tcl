@@ -64,11 +64,13 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   # Decap beside each new or changed cell makes room for the legaliser, which
   # then moves only those cells.
   set changed {}
+  set changed_names [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
     if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
       lappend changed [$inst getBBox]
+      dict set changed_names $name 1
     }
   }
   set row_box [[lindex [$block getRows] 0] getBBox]
@@ -89,12 +91,18 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     }
   }
   puts $report "fill cells removed $fill_removed, cells new or changed [llength $changed], decap cells cleared beside them $decap_removed"
+  # Every cell that the repairs left as it was is locked, so that the
+  # legaliser moves only the new and the resized ones. (Locking the resized
+  # cells too left 11 of them overlapping a neighbour in the first run, and
+  # the router then held at 5 shorts on their pins.)
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![dict exists $changed_names $name] && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
+  check_placement -verbose
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
