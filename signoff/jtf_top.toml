@@ -47,11 +47,19 @@ output_ns = [0.0, 4.0]
 load_ff = 20.0
 
 [[timing.port]]
-name = ["core_rst_n", "fab_rst_n", "trst_n", "scan_en", "test_mode", "scan_in*"]
+name = ["core_rst_n", "fab_rst_n", "trst_n", "scan_en", "test_mode"]
+driver = "sg13g2_buf_2"
+
+# scan ports: the tester launches scan data 4 ns after its shift clock's
+# edge and samples 4 ns before the next, a tenth of tck each
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = ["scan_out*"]
+output_ns = [0.0, 4.0]
 load_ff = 20.0
 
 # shift mode: every data port at the tightest budget of any group
