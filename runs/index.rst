@@ -125,3 +125,30 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - 0 after router iteration 30, before the antenna rounds
      - 3,267.84 x 3,394.86 um die
+   * - top route stage to its antenna rounds' end (top-final, build jtf_top)
+     - ba7ff42, route stage 7142b11
+     - routed database; 3 antenna nets left
+     - -0.841 extracted (flow)
+     - -3.935
+     - +0.120 extracted (flow)
+     - 0
+     - 0 router violations
+     - 3,267.84 x 3,394.86 um die
+   * - routed top before the ECO, full sign-off (top-final, build jtf_top_pre)
+     - dc4e059 for the sign-off run
+     - GDS; SIGNOFF FAIL
+     - -1.528 sign-off
+     - -25.61
+     - -2.173 sign-off, shift mode at the scan ports (func and bist met)
+     - 0
+     - 0 router violations; DRC fails only on density
+     - 3,267.84 x 3,394.86 um die
+   * - top ECO, GDS, views and full sign-off (top-final, build jtf_top)
+     - ecc6152 for the flow, aaceab2 for the sign-off run
+     - final database, merged GDS, views; SIGNOFF FAIL
+     - -0.999 sign-off (-0.344 flow)
+     - -11.64
+     - -2.173 sign-off, shift mode at the scan ports (func and bist met)
+     - 0
+     - 5 router shorts in one place; DRC see the record
+     - 3,267.84 x 3,394.86 um die

@@ -26,12 +26,16 @@ Sector figures come from the build jtf_sector, rebuilt from synthesis at
 commit df61314 with the same sources and scripts as its earlier sign-off
 (every flow figure repeated exactly), and from its full sign-off run at
 commit be14f43, SIGNOFF PASS (figures in runs/signoff.csv). Top figures come
-from the build jtf_top with the signed-off sector's views and the sources of
-commit ba7ff42, and function figures from `signoff run --only
+from the build jtf_top: placement to global route at commit ba7ff42 with the
+signed-off sector's views, detailed routing at 7142b11, the fill, ECO and
+GDS stages at ecc6152, and its full sign-off run `signoff run
+signoff/jtf_top.toml --record` at commit aaceab2, SIGNOFF FAIL (runs/top-final.rst).
+Function figures come from `signoff run --only
 design,bench,coverage,mutants` on the RTL of commit def26c1. Each row names
 its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
 and 3% setup uncertainty, hold at the fast corner. jtf_sector is signed off;
-jtf_top is not, since it has no final database yet.
+jtf_top is routed to a merged GDS and not signed off: its misses are below
+and in signoff/pending.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,16 +50,20 @@ jtf_top is not, since it has no final database yet.
 | sector slack, every mode at both corners | at least 0 | sign-off setup +0.511 ns, hold +0.043 ns (flow's own extraction: +0.069 and +0.043 ns) | `signoff run signoff/jtf_sector.toml`, runs/top-c7.rst |
 | sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS passes, 0 antenna violations | sign-off, runs/top-c7.rst |
 | sector static IR drop | at most 0.3% | 0.070% at 32.0 mW (typ, workload) | sign-off ir and power |
+| top slack, every mode at three corners | at least 0 | sign-off setup -0.999 ns (57 endpoints, the cluster finder's E14 to E15 lane select; flow -0.344 ns after the ECO); hold in func and bist met, in shift -2.173 ns at the scan_in ports | runs/top-final.rst |
+| top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup and shift hold as above; skew between the top's port registers and a sector's 466 to 545 ps at the slow corner, 100 to 132 ps fast | runs/top-final.rst |
+| top DRC, LVS, antennas | clean, no waiver | DRC: global density of Metal1 to Metal5 25.1% to 34.8% (minimum 35%) and 66 windows under 25%, every other rule passes; LVS passes; 1 antenna net | runs/top-final.rst |
+| top static IR drop | at most 1.3% | 1.554% on VDD (routed top before the ECO) | runs/top-final.rst |
 | top placed WNS | no worse than -0.42 ns | +0.007 ns after repair (-0.93 ns before it, E13 to E14) | runs/top-c7.rst |
 | top WNS at global route after the tree | at least 0 | +0.059 ns (TNS 0); hold -0.031 ns fast, left to the ECO | runs/top-c7.rst |
 | top global route | 0 overflows | 0 before and after repair and 1,846 sector diodes | runs/top-c7.rst |
-| top detailed routing | 0 violations | 0 after 31 iterations (27,331 after the first), 58 minutes at eight threads; the antenna rounds that follow were still running | runs/top-c7.rst |
+| top detailed routing | 0 violations | route stage 0 (two antenna rounds, 185 diodes, 3 nets left over); after the ECO's resizing and four antenna rounds with the router capped at iteration 10, 5 shorts in one place | runs/top-final.rst |
 | clock skew in a sector | at most 150 ps | 136 ps slow, 57 ps fast (final database, extracted) | runs/sector-route.rst |
 | SRAM read path (A_DOUT to word register) | positive | 0.882 ns | runs/sector-route.rst |
 | scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each | runs/top-c7.rst |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 343 (1.62%), 134.5 um after its tree | runs/sector-route.rst, runs/top-c7.rst |
-| decap | at least half of the free sites | sector 70.3% | runs/sector-route.rst |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (29 checks); jtf_top: not run, no final database | runs/top-c7.rst |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 343 (1.55% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-final.rst |
+| decap | at least half of the free sites | sector 70.3%; top 79.8% (final database) | runs/sector-route.rst, runs/top-final.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (29 checks); jtf_top: SIGNOFF FAIL on slack, electrical, antenna, routing, ir and drc | runs/top-c7.rst, runs/top-final.rst |
 
 ## Status
 
@@ -64,38 +72,47 @@ both levels at full size (NBINS = 32), frozen at commit def26c1 with the
 cluster finder's offsets in a stage of their own (runs/rtl-freeze.rst), the
 chip-level testbench and a sector-level bench that pass on the RTL at both
 levels, mutants and coverage above their bars, the constraints of both
-levels for func, shift and bist, and a flow that places both levels on the
-designed floorplan at the real clock, with scan stitched by placement at
-both levels, clock trees, spares and a global route without overflow that
-meets setup at both levels. jtf_sector is routed, repaired, filled, streamed
-to GDS with its timing views, and signed off: rebuilt from synthesis with
-the committed files, its flow repeated every figure, and `signoff run` in
-full ends in SIGNOFF PASS. The die outlines are fixed: the sector 1,449.12 x
-1,447.74 um (2.098 mm2), the top 3,267.84 x 3,394.86 um (11.094 mm2)
-(runs/rtl-freeze.rst). The project's own checks are written and each fails
-on its bad input; on the final sector netlist the scan shift through all
-eight chains and the four-state reset check pass, and on the placed top of
-commit ba7ff42 with the four final sector netlists the scan shift (40
-chains), the four-state reset check and March C- from the TAP pass.
+levels for func, shift and bist, and a flow that takes both levels from
+synthesis to a routed database, a GDS and timing views. jtf_sector is
+signed off: rebuilt from synthesis with the committed files, its flow
+repeated every figure, and `signoff run` in full ends in SIGNOFF PASS. The
+top is routed (0 router violations after its route stage), repaired on
+extracted wires by a scripted ECO, filled and merged with the four sector
+GDS into one GDS with the kit's fill, and its full sign-off runs; of its
+checks, function, equivalence with the RTL and the synthesised netlist,
+crossings, constraints, clocks, LVS, the power grid, power, placement and
+gate-level simulation pass. The die outlines are fixed: the sector
+1,449.12 x 1,447.74 um (2.098 mm2), the top 3,267.84 x 3,394.86 um (11.094
+mm2) (runs/rtl-freeze.rst). The project's own checks are written and each
+fails on its bad input; on the final netlists the scan shift through all
+40 chains, the four-state reset check and March C- from the TAP pass, and
+the layout targets (utilization, spares, decap, chains, clock gates) and
+TopMetal2 spacing pass at both levels.
 
-Open:
+Open (each in signoff/pending with its figures; runs/top-final.rst):
 
-- The top's detailed routing (build/jtf_top, commit ba7ff42) reached 0
-  violations in 31 iterations, but the antenna check after it found 123
-  nets over the ratio, and the stage's antenna rounds (diodes, then the
-  router again) were still running when this README was written: the
-  first round's diodes moved routed cells, and its first router pass came
-  back with 8,714 violations (runs/top-c7.rst).
-- So the top has no final database, GDS or views, `signoff run` in full
-  has not run at the top, and flat timing, the layout targets, TopMetal2
-  spacing and the gate-level checks on a final top netlist have not run
-  either. The stages after detailed routing (fill, extraction, ECO, GDS,
-  views) have not run on a routed top; the GDS and views scripts ran to
-  their end on an unrouted trial database only (runs/top-c7.rst).
+- Setup at the top: the cluster finder's E14 to E15 lane select misses by
+  0.999 ns at sign-off (max RC, slow corner) after the ECO, from 1.528 ns
+  before it. The path's one-hot register fans out through chains of small
+  buffers into an AND-OR tree of weak cells with long wires.
+- Shift-mode hold at the scan_in ports (-2.173 ns): the constraints time
+  every scan port against tck's registers, and the core_clk chains' first
+  flops sit 3.1 ns down the core_clk tree. Each chain's ports need their
+  own chain's clock, a change of the constraints that reruns the top.
+- Flat timing: besides the two above, the top's port registers spread
+  over 0.6 ns of core_clk insertion at the slow corner, so their skew to a
+  sector's registers is 466 to 545 ps against 300 ps.
+- DRC: the merged GDS is under the global density minimum of 35% on
+  Metal1 to Metal5 (25.1% to 34.8%) and under 25% in 66 windows of 800 um;
+  every other rule passes. The fill must grow, in the sectors too.
+- Static IR drop on VDD 1.554% against 1.3% beside the vertical channel
+  (review rows R12 and R13).
+- Four scan ports without a port buffer, 1 net over the antenna ratio,
+  and 5 shorts in one place that the ECO's capped router passes left.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   14,468 against 12,000), with the function neither padded nor cut.
-- Every open item stands in signoff/pending with its figure. One top mutant
-  survives, and tb/README.rst gives why and the bench's other holes.
+- One top mutant survives, and tb/README.rst gives why and the bench's
+  other holes.
 
 ## Own checks
 
@@ -106,12 +123,12 @@ a bad input kept in tests/cases/.
 
 | check | command | on the data run so far |
 |---|---|---|
-| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the placed top of commit ba7ff42 with four final sector netlists (40 chains, 564 shift cycles); not run on a final top |
-| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the placed top of commit ba7ff42 with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone (earlier placed top) |
-| four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the placed top of commit ba7ff42; not run on a final top |
-| flat timing over both levels, every mode and corner | `make check-flat-timing` | not run on final data |
-| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | its sector half passes on the final sector (every mode and corner, skew 136 ps, 0 clock gates); the top's final database does not exist yet, so the target as a whole fails |
-| TopMetal2 spacing | `make check-tm2-spacing` | not run on a top GDS |
+| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the final top netlist with four final sector netlists (40 chains, 564 shift cycles) |
+| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the final top netlist with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone (earlier placed top) |
+| four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the final top netlist (200 core cycles) |
+| flat timing over both levels, every mode and corner | `make check-flat-timing` | fails on the sign-off netlists and SPEF of the routed top before the ECO: setup -1.528 ns, shift hold -2.173 ns, port-register skew to the sectors up to 545 ps at the slow corner (100 to 132 ps fast) |
+| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner, on the final databases (top: 343 spares, reach 132.1 um, decap 79.8%, 40 chains of at most 436 flops) |
+| TopMetal2 spacing | `make check-tm2-spacing` | passes on the merged top GDS (71 TopMetal2 polygons, 0 places too close) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes in CI |
 
 scripts/sim/README.md and scripts/phys/README.md give the details and the

@@ -55,6 +55,18 @@ sector netlist by `make check-scan-shift-sector check-reset-x-sector`:
 
 The failing cases were not run again on these netlists.
 
+Run on the final netlists (build/jtf_top/6_final.v after its ECO, commit
+ecc6152, with the four final sector netlists) by `make check-scan-shift-top
+check-reset-x-top check-bist-gate`:
+
+| check | netlists | result |
+|---|---|---|
+| scan shift, top | final top with the final sectors | pass: 40 chains, 564 shift cycles |
+| BIST | final top with the final sectors | pass: March C- done, 5,120 operations, no fail bit |
+| reset, top | final top with the final sectors | pass: no control output unknown after reset, 200 core cycles checked |
+
+The failing cases were not run again on the final top.
+
 | case | bad input | result |
 |---|---|---|
 | scan shift | tests/cases/sim_scan_unchained_flop.v, a flop that no chain reaches | fails: h0 is on no chain |
