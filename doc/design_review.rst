@@ -157,9 +157,13 @@ First plan
      - medium
      - TopMetal1 straps in the strips and channels, and TopMetal1 ring sides,
        tie the TopMetal2 ring into the mesh.
-     - Sign-off ir at the top with the five taps per rail as sources. Not yet
-       run: the top is not routed to GDS. The flow's static analysis before
-       detailed routing read 7.5 mV (0.70%) at the slow corner.
+     - Sign-off ir at the top with the five taps per rail as sources, on the
+       routed top before its ECO (run record Top routed to GDS and its first
+       full sign-off): the grid check passes (7 of 7), and VDD drops 18.6 mV,
+       1.554%, near the vertical channel at (1,843, 1,761) um, over the limit
+       of 1.3%. The flow's static analysis before detailed routing had read
+       7.5 mV (0.70%) at the slow corner. Open: the channel's grid needs more
+       conductor between the taps and the sectors' east and west edges.
    * - R13
      - The IR-drop split gave 0.6% to a sector and 1.0% to the top, while a
        sector fed at its TopMetal1 pins drops well under 0.1% and the top
@@ -169,8 +173,9 @@ First plan
        and 2% at 1.25 times it.
      - Sign-off ir at both levels. The final sector passes: 0.070% on VDD
        and 0.042% on VSS against 0.3%, at its sign-off power of 32.0 mW (run
-       record Sector clock tree, routing and post-route ECO). The top is not
-       run yet.
+       record Sector clock tree, routing and post-route ECO). The top misses:
+       1.554% on VDD against 1.3% at 170.2 mW (run record Top routed to GDS
+       and its first full sign-off); open with R12.
 
 Later changes
 -------------
