@@ -162,8 +162,9 @@ First plan
        full sign-off): the grid check passes (7 of 7), and VDD drops 18.6 mV,
        1.554%, near the vertical channel at (1,843, 1,761) um, over the limit
        of 1.3%. The flow's static analysis before detailed routing had read
-       7.5 mV (0.70%) at the slow corner. Open: the channel's grid needs more
-       conductor between the taps and the sectors' east and west edges.
+       7.5 mV (0.70%) at the slow corner. Open: the drop peaks in the vertical
+       channel at mid-height, the point farthest from the taps; the cause
+       in the grid has not been read yet.
    * - R13
      - The IR-drop split gave 0.6% to a sector and 1.0% to the top, while a
        sector fed at its TopMetal1 pins drops well under 0.1% and the top
