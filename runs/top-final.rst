@@ -166,3 +166,19 @@ between the top's port registers (2.641 to 3.236 ns, 579 registers) and
 each sector's registers (2.69 to 2.91 ns) is 0.466 to 0.545 ns against
 0.300; at the fast corner the skew is 0.100 to 0.132 ns and only the shift
 hold misses (-0.939 ns).
+
+Sign-off of the final top (build jtf_top)
+-----------------------------------------
+
+`signoff run signoff/jtf_top.toml -j 8 --record` on the final database and
+merged GDS, at commit aaceab2 (the sign-off configuration of 654853c):
+
+- slack: setup -0.999 ns at the slow corner on the same lane select (57
+  endpoints, -11.64 ns in all), in func and bist; shift-mode hold as
+  before the ECO (-2.173 ns slow, -1.358 ns typ, -0.939 ns fast);
+- routing and lvs: one short on Metal3 between VSS and net _04491_ (driven
+  by _21669_/Y) at (1,269.6, 86.9) um, where the ECO's capped router passes
+  left their 5 markers; LVS, 10 of 10 before the ECO, fails on that short;
+- ir: VDD 1.554% as before; electrical: the four scan ports without a
+  port buffer; antenna: 1 net;
+- structure, crossings, equiv, rtl and sdc pass with the listed entries.

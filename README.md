@@ -52,7 +52,7 @@ and in signoff/pending.
 | sector static IR drop | at most 0.3% | 0.070% at 32.0 mW (typ, workload) | sign-off ir and power |
 | top slack, every mode at three corners | at least 0 | sign-off setup -0.999 ns (57 endpoints, the cluster finder's E14 to E15 lane select; flow -0.344 ns after the ECO); hold in func and bist met, in shift -2.173 ns at the scan_in ports | runs/top-final.rst |
 | top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup and shift hold as above; skew between the top's port registers and a sector's 466 to 545 ps at the slow corner, 100 to 132 ps fast | runs/top-final.rst |
-| top DRC, LVS, antennas | clean, no waiver | DRC: global density of Metal1 to Metal5 25.1% to 34.8% (minimum 35%) and 66 windows under 25%, every other rule passes; LVS passes; 1 antenna net | runs/top-final.rst |
+| top DRC, LVS, antennas | clean, no waiver | DRC: global density of Metal1 to Metal5 25.1% to 34.8% (minimum 35%) and 66 windows under 25%, every other rule passes; LVS fails on one short to VSS that the ECO's router left (passes on the routed top before the ECO); 1 antenna net | runs/top-final.rst |
 | top static IR drop | at most 1.3% | 1.554% on VDD (routed top before the ECO) | runs/top-final.rst |
 | top placed WNS | no worse than -0.42 ns | +0.007 ns after repair (-0.93 ns before it, E13 to E14) | runs/top-c7.rst |
 | top WNS at global route after the tree | at least 0 | +0.059 ns (TNS 0); hold -0.031 ns fast, left to the ECO | runs/top-c7.rst |
@@ -63,7 +63,7 @@ and in signoff/pending.
 | scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each | runs/top-c7.rst |
 | spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 343 (1.55% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-final.rst |
 | decap | at least half of the free sites | sector 70.3%; top 79.8% (final database) | runs/sector-route.rst, runs/top-final.rst |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (29 checks); jtf_top: SIGNOFF FAIL on slack, electrical, antenna, routing, ir and drc | runs/top-c7.rst, runs/top-final.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (29 checks); jtf_top: SIGNOFF FAIL on slack, electrical, antenna, routing, lvs, ir and drc | runs/top-c7.rst, runs/top-final.rst |
 
 ## Status
 
@@ -80,8 +80,8 @@ top is routed (0 router violations after its route stage), repaired on
 extracted wires by a scripted ECO, filled and merged with the four sector
 GDS into one GDS with the kit's fill, and its full sign-off runs; of its
 checks, function, equivalence with the RTL and the synthesised netlist,
-crossings, constraints, clocks, LVS, the power grid, power, placement and
-gate-level simulation pass. The die outlines are fixed: the sector
+crossings, constraints, clocks, the power grid, power, placement and
+gate-level simulation pass, and LVS passes on the routed top before the ECO. The die outlines are fixed: the sector
 1,449.12 x 1,447.74 um (2.098 mm2), the top 3,267.84 x 3,394.86 um (11.094
 mm2) (runs/rtl-freeze.rst). The project's own checks are written and each
 fails on its bad input; on the final netlists the scan shift through all
@@ -107,8 +107,10 @@ Open (each in signoff/pending with its figures; runs/top-final.rst):
   every other rule passes. The fill must grow, in the sectors too.
 - Static IR drop on VDD 1.554% against 1.3% beside the vertical channel
   (review rows R12 and R13).
-- Four scan ports without a port buffer, 1 net over the antenna ratio,
-  and 5 shorts in one place that the ECO's capped router passes left.
+- One short between VSS and a signal net on Metal3 in the south strip,
+  left by the ECO's router passes (capped at iteration 10), fails routing
+  and LVS on the final database; four scan ports have no port buffer, and
+  1 net is over the antenna ratio.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   14,468 against 12,000), with the function neither padded nor cut.
 - One top mutant survives, and tb/README.rst gives why and the bench's
