@@ -144,7 +144,7 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0 router violations; DRC fails only on density
      - 3,267.84 x 3,394.86 um die
    * - top ECO, GDS, views and full sign-off (top-final, build jtf_top)
-     - ecc6152 for the flow, aaceab2 for the sign-off run
+     - ecc6152 for the flow, c45692c for the sign-off run
      - final database, merged GDS, views; SIGNOFF FAIL
      - -0.999 sign-off (-0.344 flow)
      - -11.64

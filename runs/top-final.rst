@@ -171,7 +171,15 @@ Sign-off of the final top (build jtf_top)
 -----------------------------------------
 
 `signoff run signoff/jtf_top.toml -j 8 --record` on the final database and
-merged GDS, at commit aaceab2 (the sign-off configuration of 654853c):
+merged GDS, at commit c45692c (the sign-off configuration of 654853c), in
+41 minutes::
+
+  SIGNOFF FAIL jtf_top (not signed off): 23 passed; failed: lvs; open: routing,
+  antenna, ir, drc, slack, electrical; not applicable: frozen, rebuilt, faults, record
+
+The pending list of that commit still called the density rows a limit of
+the check; the kit's density deck showed them to be misses of the GDS, and
+the list now says so. The misses:
 
 - slack: setup -0.999 ns at the slow corner on the same lane select (57
   endpoints, -11.64 ns in all), in func and bist; shift-mode hold as
@@ -181,4 +189,8 @@ merged GDS, at commit aaceab2 (the sign-off configuration of 654853c):
   left their 5 markers; LVS, 10 of 10 before the ECO, fails on that short;
 - ir: VDD 1.554% as before; electrical: the four scan ports without a
   port buffer; antenna: 1 net;
-- structure, crossings, equiv, rtl and sdc pass with the listed entries.
+- drc: the same density figures as before the ECO, every other rule
+  passing;
+- structure, crossings, equiv, rtl and sdc pass with the listed entries,
+  as do bench, coverage, mutants, gatesim, clocks, grid, power (170.2 mW),
+  placement and the levels check. The figures are in runs/signoff.csv.

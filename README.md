@@ -29,7 +29,7 @@ commit be14f43, SIGNOFF PASS (figures in runs/signoff.csv). Top figures come
 from the build jtf_top: placement to global route at commit ba7ff42 with the
 signed-off sector's views, detailed routing at 7142b11, the fill, ECO and
 GDS stages at ecc6152, and its full sign-off run `signoff run
-signoff/jtf_top.toml --record` at commit aaceab2, SIGNOFF FAIL (runs/top-final.rst).
+signoff/jtf_top.toml --record` at commit c45692c, SIGNOFF FAIL (runs/top-final.rst).
 Function figures come from `signoff run --only
 design,bench,coverage,mutants` on the RTL of commit def26c1. Each row names
 its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
