@@ -194,3 +194,12 @@ the list now says so. The misses:
 - structure, crossings, equiv, rtl and sdc pass with the listed entries,
   as do bench, coverage, mutants, gatesim, clocks, grid, power (170.2 mW),
   placement and the levels check. The figures are in runs/signoff.csv.
+
+Antenna probe with a stricter deck
+----------------------------------
+
+The kit's antenna deck counts a gate as protected when a diode joins its
+net on any layer. A copy made at run time with the diode's protection
+taken out (the sed line in `signoff help closing`; nothing of the deck is
+kept in the repository) ran by hand on build/jtf_sector/6_final.gds in
+10 minutes and reported no item. It was not run on the merged top GDS.
