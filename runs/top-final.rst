@@ -198,8 +198,8 @@ the list now says so. The misses:
 Antenna probe with a stricter deck
 ----------------------------------
 
-The kit's antenna deck counts a gate as protected when a diode joins its
-net on any layer. A copy made at run time with the diode's protection
-taken out (the sed line in `signoff help closing`; nothing of the deck is
-kept in the repository) ran by hand on build/jtf_sector/6_final.gds in
+By `signoff help closing`, the kit's antenna deck passes most nets whose
+gates a driver joins only through a higher metal. A stricter copy, made at
+run time by the sed line given there (nothing of the deck is kept in the
+repository), ran by hand on build/jtf_sector/6_final.gds in
 10 minutes and reported no item. It was not run on the merged top GDS.
