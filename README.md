@@ -53,7 +53,7 @@ and in signoff/pending.
 | top slack, every mode at three corners | at least 0 | sign-off setup -0.999 ns (57 endpoints, the cluster finder's E14 to E15 lane select; flow -0.344 ns after the ECO); hold in func and bist met, in shift -2.173 ns at the scan_in ports | runs/top-final.rst |
 | top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup and shift hold as above; skew between the top's port registers and a sector's 466 to 545 ps at the slow corner, 100 to 132 ps fast | runs/top-final.rst |
 | top DRC, LVS, antennas | clean, no waiver | DRC: global density of Metal1 to Metal5 25.1% to 34.8% (minimum 35%) and 66 windows under 25%, every other rule passes; LVS fails on one short to VSS that the ECO's router left (passes on the routed top before the ECO); 1 antenna net | runs/top-final.rst |
-| top static IR drop | at most 1.3% | 1.554% on VDD (routed top before the ECO) | runs/top-final.rst |
+| top static IR drop | at most 1.3% | 1.554% on VDD, 18.6 mV, in both sign-off runs (170.2 mW) | runs/top-final.rst |
 | top placed WNS | no worse than -0.42 ns | +0.007 ns after repair (-0.93 ns before it, E13 to E14) | runs/top-c7.rst |
 | top WNS at global route after the tree | at least 0 | +0.059 ns (TNS 0); hold -0.031 ns fast, left to the ECO | runs/top-c7.rst |
 | top global route | 0 overflows | 0 before and after repair and 1,846 sector diodes | runs/top-c7.rst |
