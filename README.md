@@ -121,7 +121,11 @@ Open (each in signoff/pending with its figures; runs/top-final.rst):
 The checks of the requirements' targets that `signoff` does not measure run
 from `make signoff` after the sign-off runs. Each reads final data only, fails
 when an input is missing, and has a `-cases` target that must see it fail on
-a bad input kept in tests/cases/.
+a bad input kept in tests/cases/. The figures below come from the final
+databases and netlists of build/jtf_sector (commit df61314) and build/jtf_top
+(its ECO at commit ecc6152), and flat timing from the sign-off run of the
+routed top before its ECO (commit dc4e059); runs/top-final.rst gives the
+commands and output.
 
 | check | command | on the data run so far |
 |---|---|---|
