@@ -112,10 +112,35 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports tdo]
 # scan and test
 # The tester launches scan data and the test controls 4 ns after its shift
 # clock edge and samples scan_out 4 ns before the next, a tenth of tck each.
-set_input_delay {*}$tck_outside -max 4.0 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$tck_outside -min 0.0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$tck_outside -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$tck_outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$tck_outside -max 4.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$tck_outside -min 0.0 [get_ports {scan_en test_mode}]
+# In shift the tester drives the three clocks from one source, so each
+# chain's ports are timed against the clock of that chain's flops, whose
+# first and last flops sit as far down its tree as the rest: chains 0 to 31
+# run through the sectors on core_clk, and the top's chains are 32 to 37 on
+# core_clk, 38 on fab_clk and 39 on tck (the top's scan stitching stops if
+# its chains come out otherwise). The flow, which leaves scan_en free, times
+# them so too, so that it repairs hold from the scan inputs. In func and
+# bist the chain ports idle on tck, bounded below with the other crossings.
+proc scan_ports {direction first last} {
+  set ports {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend ports "${direction}\[$chain\]"
+  }
+  return [get_ports $ports]
+}
+if {$mode eq "shift" || $scan_free} {
+  set scan_chain_budgets [list [list 0 37 $core_outside] [list 38 38 $fab_outside] [list 39 39 $tck_outside]]
+} else {
+  set scan_chain_budgets [list [list 0 39 $tck_outside]]
+}
+foreach budget $scan_chain_budgets {
+  lassign $budget first last outside
+  set_input_delay {*}$outside -max 4.0 [scan_ports scan_in $first $last]
+  set_input_delay {*}$outside -min 0.0 [scan_ports scan_in $first $last]
+  set_output_delay {*}$outside -max 4.0 [scan_ports scan_out $first $last]
+  set_output_delay {*}$outside -min 0.0 [scan_ports scan_out $first $last]
+}
 
 # resets
 # Each reset is asserted asynchronously and released through its two-flop
@@ -158,4 +183,17 @@ if {$mode ne "shift"} {
   # period bounds them
   set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+} elseif {!$scan_free} {
+  # In shift every path between clocks ends at a functional D input, which
+  # the scan flops' muxes ignore while scan_en is high, because the scan
+  # stitching at both levels keeps each chain on one clock. The kit's D
+  # checks carry no scan-enable condition, so the timer would still check
+  # them.
+  foreach launch {core_clk fab_clk tck} {
+    foreach capture {core_clk fab_clk tck} {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
+      }
+    }
+  }
 }

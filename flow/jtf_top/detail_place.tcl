@@ -76,6 +76,9 @@ optimize_mirroring
 check_placement -verbose
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+# the chain ports' buffers onto rows
+detailed_placement
+check_placement -verbose
 
 # utilization of each strip, block and channel, by cell centres
 set core [$block getCoreArea]

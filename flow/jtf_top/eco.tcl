@@ -18,9 +18,10 @@ proc timing_line {label} {
   return $line
 }
 
-# timing on the extracted routed database
-read_spef -corner slow $::env(BUILD_DIR)/6_1_fill.spef
-read_spef -corner fast $::env(BUILD_DIR)/6_1_fill.spef
+# timing on the extracted routed database, at each corner's RC as sign-off
+# takes it (the extraction stage writes the corners' copies)
+read_spef -corner slow $::env(BUILD_DIR)/6_1_fill_slow.spef
+read_spef -corner fast $::env(BUILD_DIR)/6_1_fill_fast.spef
 set report [open $::env(BUILD_DIR)/reports/6_eco.txt w]
 puts $report [timing_line "before the ECO"]
 
@@ -126,7 +127,8 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   }
   global_route -end_incremental
   set router_ran 1
-  detailed_route {*}$eco_route_args -output_drc $::env(BUILD_DIR)/reports/6_eco_drc.rpt
+  set last_route_report $::env(BUILD_DIR)/reports/6_eco_drc.rpt
+  detailed_route {*}$eco_route_args -output_drc $last_route_report
   filler_placement $fill_masters
   global_connect
   puts $report "nets routed again [dict size $touched]"
@@ -192,10 +194,60 @@ while {[check_antennas -report_file $::env(BUILD_DIR)/reports/6_eco_antennas_$an
   check_placement -verbose
   global_connect
   set router_ran 1
-  detailed_route {*}$eco_route_args -output_drc $::env(BUILD_DIR)/reports/6_eco_antenna_drc_$antenna_rounds.rpt
+  set last_route_report $::env(BUILD_DIR)/reports/6_eco_antenna_drc_$antenna_rounds.rpt
+  detailed_route {*}$eco_route_args -output_drc $last_route_report
   filler_placement $fill_masters
   global_connect
   incr antenna_rounds
+}
+
+# Markers that the router's capped passes leave get their signal nets
+# ripped up and routed again from new guides. In the first run of this
+# stage one Metal3 short stayed between VSS and a net whose two cells sat
+# under a TopMetal1 strap, whose via stacks leave few ways out.
+proc marker_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:\s+(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $nets]
+}
+set reroute_rounds 0
+while {$router_ran && [drt::detailed_route_num_drvs] > 0 && $reroute_rounds < 2} {
+  set ripped {}
+  global_route -start_incremental
+  foreach name [marker_nets $last_route_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend ripped $name
+  }
+  global_route -end_incremental
+  puts $report "reroute round $reroute_rounds: nets ripped up [llength $ripped] ([join $ripped {, }])"
+  if {![llength $ripped]} break
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+  set last_route_report $::env(BUILD_DIR)/reports/6_eco_reroute_drc_$reroute_rounds.rpt
+  detailed_route {*}$eco_route_args -output_drc $last_route_report
+  filler_placement $fill_masters
+  global_connect
+  incr reroute_rounds
 }
 
 # The router's count exists only once it has run in this stage.

@@ -20,6 +20,38 @@ proc load_design {input} {
   }
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
+}
+
+# Estimates at each corner's RC. Placement estimates from the platform's
+# values gave 22% less wire capacitance than extraction of the routed top
+# (58 sampled nets of the first final database), sign-off scales extracted
+# capacitance by 1.12 at slow and 0.88 at fast, and the cuts get the kit's
+# resistances in place of the platform's 2 ohm. The values are the
+# platform's setRC.tcl, in kohm and pF per um.
+set estimate_wire_scale 1.22
+set estimate_corner_scale {slow 1.12 fast 0.88}
+set estimate_layers {
+  Metal1 {8.54576E-03 1e-10} Metal2 {2.53519E-03 1.69121E-04} Metal3 {1.54329E-03 1.82832E-04}
+  Metal4 {6.31424E-04 1.66454E-04} Metal5 {6.84051E-04 8.57431E-05}
+}
+set estimate_wires {signal {2.07259E-03 1.73072E-04} clock {2.48603E-03 1.44812E-04}}
+set estimate_cuts {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
+proc set_corner_rc {} {
+  dict for {corner scale} $::estimate_corner_scale {
+    set factor [expr {$scale * $::estimate_wire_scale}]
+    dict for {layer values} $::estimate_layers {
+      lassign $values resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+    dict for {kind values} $::estimate_wires {
+      lassign $values resistance capacitance
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+    dict for {cut resistance} $::estimate_cuts {
+      set_layer_rc -corner $corner -via $cut -resistance $resistance
+    }
+  }
 }
 
 # Buffers that repair puts on nets crossing a sector land on it: each moves

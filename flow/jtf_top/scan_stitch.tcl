@@ -11,6 +11,9 @@ set top_chain_count 8
 set scan_chain_limit 500
 set band 40.0
 set synchronizer_first_stage {\.stage1(\[|\$|$)}
+# The top's constraints time each chain's ports against its chain's clock
+# in shift, and name these chains so.
+set constrained_chain_clocks {32 core_clk 33 core_clk 34 core_clk 35 core_clk 36 core_clk 37 core_clk 38 fab_clk 39 tck}
 
 proc clock_source {iterm} {
   set inverted 0
@@ -80,6 +83,27 @@ for {set given [dict size $groups]} {$given < $top_chain_count} {incr given} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Each chain port gets a buffer of its own beside the pin, as the other
+# switching ports got from buffer_ports: that ran before the chains existed,
+# when these scan_in ports had no load and the scan_out ports a tie. The
+# legaliser puts the buffers on rows after the stitching.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core_box [$block getCoreArea]
+proc port_buffer {name port input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::port_buffer_master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set pin [$port getBBox]
+  set x [expr {max([$::core_box xMin], min([$::core_box xMax] - [$::port_buffer_master getWidth], \
+    ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$::core_box yMin], min([$::core_box yMax] - [$::port_buffer_master getHeight], \
+    ([$pin yMin] + [$pin yMax]) / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set port_buffers 0
 set report [open $::env(BUILD_DIR)/reports/scan_chains.txt w]
 set chain $first_top_chain
 set chain_lengths {}
@@ -104,7 +128,13 @@ foreach clock [lsort [dict keys $groups]] {
     if {$keep < [llength $members]} {
       set members [concat [lreplace $members [expr {$keep - 1}] [expr {$keep - 1}]] [lindex $members [expr {$keep - 1}]]]
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {[$port getNet] eq "NULL"} {
+      $port connect [odb::dbNet_create $block "scan_in_${chain}_port"]
+    }
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    port_buffer "scan_in_${chain}_buffer" $port [$port getNet] $previous
+    incr port_buffers
     foreach inst $members {
       [$inst findITerm SCE] connect $scan_enable
       [$inst findITerm SCD] connect $previous
@@ -128,13 +158,20 @@ foreach clock [lsort [dict keys $groups]] {
         $iterm disconnect
       }
     }
-    $port connect $previous
+    $port disconnect
     if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
       odb::dbNet_destroy $old
+    }
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $port connect $port_net
+    port_buffer "scan_out_${chain}_buffer" $port $previous $port_net
+    incr port_buffers
+    if {[dict get $constrained_chain_clocks $chain] ne $clock} {
+      error "chain $chain comes out on $clock, and the constraints time its ports against [dict get $constrained_chain_clocks $chain]"
     }
     lappend chain_lengths "$chain:$clock:[llength $members]"
     incr chain
   }
 }
 close $report
-puts "top scan chains $chain_lengths"
+puts "top scan chains $chain_lengths, port buffers $port_buffers"

@@ -46,7 +46,8 @@ file delete $copy
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(BUILD_DIR)/6_final.spef
+# the corner's extracted parasitics (its RC scale, as sign-off takes it)
+read_spef $::env(BUILD_DIR)/6_final_$corner.spef
 
 write_timing_model -library_name jtf_top_$corner $::env(BUILD_DIR)/views/jtf_top_$corner.lib
 puts "wrote views/jtf_top_$corner.lib"
