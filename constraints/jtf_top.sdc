@@ -120,8 +120,10 @@ set_input_delay {*}$tck_outside -min 0.0 [get_ports {scan_en test_mode}]
 # run through the sectors on core_clk, and the top's chains are 32 to 37 on
 # core_clk, 38 on fab_clk and 39 on tck (the top's scan stitching stops if
 # its chains come out otherwise). The flow, which leaves scan_en free, times
-# them so too, so that it repairs hold from the scan inputs. In func and
-# bist the chain ports idle on tck, bounded below with the other crossings.
+# them so too, so that it repairs hold from the scan inputs, and at the
+# func periods it moves their setup budgets back by the difference to the
+# 40 ns shift period. In func and bist the chain ports idle on tck, bounded
+# below with the other crossings.
 proc scan_ports {direction first last} {
   set ports {}
   for {set chain $first} {$chain <= $last} {incr chain} {
@@ -130,15 +132,17 @@ proc scan_ports {direction first last} {
   return [get_ports $ports]
 }
 if {$mode eq "shift" || $scan_free} {
-  set scan_chain_budgets [list [list 0 37 $core_outside] [list 38 38 $fab_outside] [list 39 39 $tck_outside]]
+  set scan_chain_budgets [list [list 0 37 $core_outside $core_period] [list 38 38 $fab_outside $fab_period] \
+    [list 39 39 $tck_outside $tck_period]]
 } else {
-  set scan_chain_budgets [list [list 0 39 $tck_outside]]
+  set scan_chain_budgets [list [list 0 39 $tck_outside 40.0]]
 }
 foreach budget $scan_chain_budgets {
-  lassign $budget first last outside
-  set_input_delay {*}$outside -max 4.0 [scan_ports scan_in $first $last]
+  lassign $budget first last outside period
+  set shift_delay [expr {4.0 - (40.0 - $period)}]
+  set_input_delay {*}$outside -max $shift_delay [scan_ports scan_in $first $last]
   set_input_delay {*}$outside -min 0.0 [scan_ports scan_in $first $last]
-  set_output_delay {*}$outside -max 4.0 [scan_ports scan_out $first $last]
+  set_output_delay {*}$outside -max $shift_delay [scan_ports scan_out $first $last]
   set_output_delay {*}$outside -min 0.0 [scan_ports scan_out $first $last]
 }
 
