@@ -93,8 +93,11 @@ scratch_in = os.path.join(work, "scratch.gds")
 scratch_out = os.path.join(work, "filled.gds")
 scratch.write(scratch_in)
 env = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=klayout_tech)
-command = ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(klayout_tech, "tech", "scripts", "filler.py"),
-           "-rd", f"output_file={scratch_out}", "-rd", "no_topmetal", scratch_in]
+# Metal1 to Metal4 fill at the rules' closest spacing, Metal5 a little wider,
+# which keeps it under the global maximum of 60% over the sector's straps
+metal_distances = "0.42,0.42,0.42,0.42,1.0"
+command = ["klayout", "-n", "sg13g2", "-zz", "-r", fill_script, "-rd", f"output_file={scratch_out}",  # noqa: F821
+           "-rd", f"metal_distances={metal_distances}", "-rd", "no_topmetal", scratch_in]
 print("GDS fill: " + " ".join(command), flush=True)
 result = subprocess.run(command, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 print(result.stdout)

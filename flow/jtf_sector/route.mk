@@ -39,13 +39,13 @@ SECTOR_GDS_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TE
   STD_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $(SECTOR_B)/stamps/gds: FORCE $(SECTOR_B)/6_final.def
-	$(call content_stamp,$(SECTOR_B)/6_final.def $(SECTOR_FLOW)/gds.py flow/common/platform.mk,gds)
+	$(call content_stamp,$(SECTOR_B)/6_final.def $(SECTOR_FLOW)/gds.py flow/common/fill.py flow/common/platform.mk,gds)
 
 $(SECTOR_B)/6_final.gds: $(SECTOR_B)/stamps/gds
 	@echo "klayout gds.py -> 6_final.gds"
 	@start=$$(date +%s); \
 	  cd $(SECTOR_B) && env $(SECTOR_GDS_ENV) $(KLAYOUT) -b -r $(abspath $(SECTOR_FLOW)/gds.py) \
-	    -rd def_file=6_final.def -rd gds_file=6_final.gds > logs/6_gds.log 2>&1 \
+	    -rd def_file=6_final.def -rd gds_file=6_final.gds -rd fill_script=$(abspath flow/common/fill.py) > logs/6_gds.log 2>&1 \
 	  || { tail -30 logs/6_gds.log; exit 1; }; \
 	  echo "gds took $$(( $$(date +%s) - start )) s" | tee reports/gds_runtime.txt
 	@grep -E "^(GDS|figure)" $(SECTOR_B)/logs/6_gds.log || true

@@ -143,12 +143,13 @@ TOP_GDS_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(TOP_PLATFORM_DIR) TECH_LEF=$(T
   STD_GDS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 $(TOP_BUILD)/stamps/gds: FORCE $(TOP_BUILD)/6_final.def $(TOP_SECTOR_GDS)
-	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_SECTOR_GDS) $(TOP_FLOW)/gds.py,gds)
+	$(call top_stamp,$(TOP_BUILD)/6_final.def $(TOP_SECTOR_GDS) $(TOP_FLOW)/gds.py flow/common/fill.py,gds)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	@echo "klayout gds.py -> 6_top.gds 6_final.gds"
 	@cd $(TOP_BUILD) && env $(TOP_GDS_ENV) $(KLAYOUT) -b -r $(abspath $(TOP_FLOW)/gds.py) \
-	  -rd def_file=6_final.def -rd top_file=6_top.gds -rd gds_file=6_final.gds > logs/6_gds.log 2>&1 \
+	  -rd def_file=6_final.def -rd top_file=6_top.gds -rd gds_file=6_final.gds \
+	  -rd fill_script=$(abspath flow/common/fill.py) > logs/6_gds.log 2>&1 \
 	  || { tail -30 logs/6_gds.log; exit 1; }
 	@grep -E "^(GDS|figure)" $(TOP_BUILD)/logs/6_gds.log || true
 
