@@ -43,8 +43,19 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 set tm1_offset [expr {fmod($channel_east + $sector_gap + $strap_width / 2 - $core_x, $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $tm1_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
+
+# The drop analysis takes the sectors' TopMetal1 pins as points, not as
+# wires, so the middle of the die is fed from the ring only through the
+# TopMetal2 straps and the TopMetal1 beside the sectors. The straps are 20 um
+# wide, and each side strip has a second pair (runs/top-rebuild.rst).
+set west_pair [expr {[ord::dbu_to_microns [lindex [dict get $outlines sw] 0]] - 35.0}]
+set east_pair [expr {[ord::dbu_to_microns [lindex [dict get $outlines se] 2]] + 20.0}]
+foreach centre [list $west_pair $east_pair] {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -number_of_straps 1 -offset [expr {$centre - $core_x}] -extend_to_core_ring
+}
 
 # The rows in the vertical channel take their supply from one narrow pair in
 # its middle: a strap's via stacks block Metal2 to Metal5 under all its width.

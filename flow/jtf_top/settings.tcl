@@ -18,16 +18,21 @@ set ring_width 20.0
 set ring_spacing 5.0
 set ring_edge 5.0
 set strap_width 10.0
+set tm2_strap_width 20.0
 set strap_spacing 5.0
 set strap_pitch 100.0
 set channel_strap_width 2.0
 set channel_strap_spacing 2.0
 
 # placement: the repairs hold slews well under the library's 2.5 ns, which
-# weak gates on the cluster block's long nets reach
+# weak gates on the cluster block's long nets reach. The limit was 0.75 ns
+# on the platform's wire estimates; on the corner-scaled ones, a third
+# higher in capacitance, 1.0 ns asks for the same repeaters, where 0.75 ns
+# put 528 in the vertical channel (364 cells before) and overflowed the
+# global router at the channels' cross.
 set place_density 0.55
 set strip_density 0.60
-set repair_slew 0.75
+set repair_slew 1.0
 
 # The cluster block is wire-bound: at 74% its rows overflowed the router on
 # every layer, so it is sized for about half that before repair.
