@@ -5,10 +5,10 @@ TOP_FLOW ?= flow/jtf_top
 TOP_SDC := constraints/jtf_top.sdc
 
 # The top runs at a fixed thread count, so that its results repeat: four
-# threads up to the global route, eight from the detailed route on, where
+# threads up to the global route, twelve from the detailed route on, where
 # the router takes most of the time.
 TOP_THREADS := 4
-TOP_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS := 12
 
 # The file list follows the design description once it exists.
 ifneq ($(wildcard design.json),)
