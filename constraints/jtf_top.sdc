@@ -192,11 +192,12 @@ if {$mode ne "shift"} {
   # the scan flops' muxes ignore while scan_en is high, because the scan
   # stitching at both levels keeps each chain on one clock. The kit's D
   # checks carry no scan-enable condition, so the timer would still check
-  # them.
+  # them: one shift period bounds them, and hold is not checked.
   foreach launch {core_clk fab_clk tck} {
     foreach capture {core_clk fab_clk tck} {
       if {$launch ne $capture} {
-        set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay 40.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
       }
     }
   }
