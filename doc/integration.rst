@@ -183,7 +183,10 @@ arcs from each clock pin. The minimum delay is 0 ns at every budgeted port.
 The pass-through takes a value that the upstream device launches at edge t
 and presents it for capture downstream at edge t + 3. The statement of work
 sets no budget for the JTAG and test ports, and the block's SDC constrains
-them at 4 ns against tck.
+them at 4 ns. The JTAG ports, scan_en and test_mode count from tck. In shift,
+where the tester drives every clock from one source, each chain's scan_in
+and scan_out count from its own chain's clock: core_clk for chains 0 to 37,
+fab_clk for chain 38 and tck for chain 39.
 
 Supply
 ------

@@ -522,7 +522,9 @@ sides and on TopMetal1 along the west and east sides. TopMetal2 straps run
 across the die and land on the sectors' TopMetal1 pins. TopMetal1 straps in
 the strips and channels tie the north and south sides of the ring into the
 mesh, so current from the taps reaches the straps without running along the
-ring. Each rail has five taps on the ring, three on the north side at a
+ring. The TopMetal2 straps are 20 um wide at a pitch of 100 um, and each side
+strip holds two TopMetal1 pairs, because the sectors' pins carry no current
+between the top's straps in the drop analysis. Each rail has five taps on the ring, three on the north side at a
 quarter, half and three quarters of the width and two on the south side at a
 third and two thirds. TopMetal2 lines wider than 5 um keep 5 um apart where
 they run side by side for more than 50 um, in the ring and the straps too.
