@@ -125,7 +125,7 @@ sta::set_recovery_removal_checks_enabled 1
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
-  set ends [find_timing_paths -path_delay $side -group_path_count 1]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     miss "$mode $corner no $check path is timed"
     continue
