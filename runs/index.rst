@@ -152,3 +152,30 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - 5 router shorts in one place; DRC see the record
      - 3,267.84 x 3,394.86 um die
+   * - sector GDS with the closer fill, full sign-off (top-rebuild, build jtf_sector)
+     - a8611d3
+     - GDS; SIGNOFF PASS
+     - +0.511 sign-off
+     - 0
+     - +0.043 sign-off
+     - 0
+     - 0; Metal1 to Metal5 37.7% to 46.0% over the outline
+     - 1,449.12 x 1,447.74 um die
+   * - top rebuilt from synthesis, route stage, ECO, GDS, views (top-rebuild, build jtf_top)
+     - 6f12390 to 9106d6c
+     - final database, merged GDS, views
+     - -0.477 before the ECO, -0.210 after it (flow, corner RC)
+     - -0.221
+     - -0.035 slow, +0.017 fast (flow)
+     - 0
+     - router 0, antennas 0
+     - 22,057 instances
+   * - rebuilt top, full sign-off (top-rebuild, build jtf_top)
+     - ac3e088
+     - no verdict: 25 checks pass, slack and clocks open, drc not ended
+     - -0.210 sign-off
+     - -0.221
+     - met in every mode and corner
+     - 0
+     - routing 0, LVS passes; drc not ended (8 Metal2 windows under 25% by a KLayout sum)
+     - 3,267.84 x 3,394.86 um die

@@ -146,3 +146,105 @@ The setup misses are on the same lane select (here_q to span_q and
 half_rank_q), -0.477 ns on lanes[1].u_select.span_q[31]. The fast corner's
 worst hold is at the segment inputs (seg_phi[141], -0.015 ns); the slow
 corner's paths were not read. Both are left to the ECO.
+
+ECO and sign-off (commit ac3e088)
+---------------------------------
+
+The ECO read the fill stage's SPEF at each corner's RC (reports/6_eco.txt)::
+
+  before the ECO; slow setup -0.477 (-1.526) hold -0.194 (-0.496); fast setup 2.786 (0.000) hold -0.015 (-0.026)
+  fill cells removed 31727, cells new or changed 20, decap cells cleared beside them 33
+  nets routed again 40
+  antenna round 0: fill cells removed 31756, decap cells taken out beside 3 gates: 3
+  router violations 0
+  antenna rounds 1, violations 0
+
+and the final extraction read -0.210 ns (TNS -0.221 ns) for setup, -0.035 ns
+for slow hold and +0.017 ns for fast hold (reports/6_final_timing.txt). The
+ECO's reroute rounds did not run, since its router ended at 0. The GDS stage
+merged the four sectors and the fill; the merged GDS reads, over the die,
+Metal1 40.6%, Metal2 37.5%, Metal3 42.3%, Metal4 47.4%, Metal5 43.5% and
+TopMetal2 56.9% (a KLayout sum of drawn and fill shapes).
+
+A full sign-off of the routed database before the ECO ran first as a trial
+(build jtf_top_pre2, the fill stage's database with its GDS made by the
+flow's gds.py, at commit 9106d6c) and was stopped once the final
+database existed. It had read setup -0.477 ns, slow-corner hold -0.125 ns at
+seg_frame, electrical, routing, LVS and ir passing (VDD 1.07%, VSS 0.69%),
+one antenna net (ratio 206 against 200), and the clock tree misses below.
+
+`signoff run signoff/jtf_top.toml -j 10 --record` on the final database
+had ended every check but drc when this record was written: 25 pass,
+slack and clocks are open with their rows in signoff/pending, and drc's
+density deck was still working through the 800 um window rules (about six
+minutes a rule and layer), so the run has no verdict and wrote no figures to
+runs/signoff.csv. A KLayout sum of the merged GDS over 800 um windows at a
+step of 400 um reads Metal2 at 23.0% to 24.8% in 8 windows over the
+sectors' road arrays beside the vertical channel (minimum 25%), and every
+other layer's windows at 28.4% and more, so M2Fil.h is expected to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first build (c45692c)
+     - rebuild (ac3e088)
+   * - slack, setup
+     - -0.999 ns, 57 endpoints
+     - -0.210 ns, 2 endpoints
+   * - slack, hold
+     - -2.173 ns in shift at the scan inputs
+     - met in every mode and corner
+   * - clocks
+     - pass
+     - port registers up to 0.643 ns after their mean (limit 0.5), clock
+       slew 162 ps at typ (limit 150)
+   * - electrical
+     - 4 scan ports without a buffer
+     - pass
+   * - routing, LVS
+     - one Metal3 short to VSS
+     - pass
+   * - antenna
+     - 1 net
+     - pass
+   * - ir
+     - VDD 1.554%
+     - VDD 1.07%, VSS 0.69%
+   * - drc
+     - density: Metal1 to Metal5 25.1% to 34.8% global, 66 windows under 25%
+     - not ended; global Metal1 to Metal5 37.5% to 47.4% and 8 Metal2
+       windows at 23.0% to 24.8% by a KLayout sum
+
+The clock tree misses come from the west tap's tree: its leaf
+clkbuf_leaf_10_clk_tap_west (sg13g2_buf_8) drives 8 registers spread from
+y = 1,865 to 3,321 um along the west strip's column, 0.28 pF of wire. The
+same tree sets the flat skew below. The first build's tree passed both
+checks; its sinks there were clustered differently.
+
+Own checks on the rebuilt top
+-----------------------------
+
+- scan shift: SCAN PASS 40 chains, 564 shift cycles;
+- four-state reset: RESET PASS, no control output unknown after reset, 200
+  core cycles;
+- March C- from the TAP: BIST PASS, 5,120 operations, no fail bit; the
+  planted stuck-at cell gives status 000000100000000001 (fail bit 11 and
+  done), as it must;
+- layout targets: CHECK LAYOUT TARGETS PASS (350 spares, 1.59% of 22,057
+  instances, reach 132.1 um, decap 79.6%, 0 clock gates, chains of at most
+  436 flops);
+- TopMetal2 spacing: TM2 SPACING PASS (71 polygons, 0 places too close);
+- flat timing: CHECK FLAT TIMING FAIL. At the slow corner setup -0.210 ns
+  (the lane select) and skew from the top's port registers (3.252 to
+  4.054 ns) to each sector's registers of 604 to 728 ps against 300 ps; hold
+  met in every mode (worst +0.043 ns fast, +0.095 ns slow); the fast corner
+  passes in every mode.
+
+The flat check printed its worst slack beside the first path group's path,
+not beside the worst path: on the first build, -1.528 ns stood beside a
+reset recovery path into u_sector1. The figures were right. Commit 6c9ef3f
+names the worst path, and the run above is with it.
+
+Not run again on the rebuilt top: the failing cases of the scan shift
+check, and the stricter antenna deck of `signoff help closing`.

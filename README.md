@@ -24,13 +24,17 @@ signed-off sector's views and the sources of commit ba7ff42.
 
 Sector figures come from the build jtf_sector, rebuilt from synthesis at
 commit df61314 with the same sources and scripts as its earlier sign-off
-(every flow figure repeated exactly), and from its full sign-off run at
-commit be14f43, SIGNOFF PASS (figures in runs/signoff.csv). Top figures come
-from the build jtf_top: placement to global route at commit ba7ff42 with the
-signed-off sector's views, detailed routing at 7142b11, the fill, ECO and
-GDS stages at ecc6152, and its full sign-off run `signoff run
-signoff/jtf_top.toml --record` at commit c45692c, SIGNOFF FAIL (runs/top-final.rst).
-Function figures come from `signoff run --only
+(every flow figure repeated exactly), its GDS made again with the closer
+metal fill at commit a8611d3, and its full sign-off run at that commit,
+SIGNOFF PASS (figures in runs/signoff.csv, equal to the earlier run's). Top
+figures come from the build jtf_top, rebuilt from synthesis through the
+merged GDS and views with the commits 6f12390 to 9106d6c and the signed-off
+sector's views, and from its full sign-off run `signoff run
+signoff/jtf_top.toml -j 10 --record` at commit ac3e088 (runs/top-rebuild.rst). That run had
+ended every check but drc when this was written: 25 pass, slack and clocks
+are open, and drc's density rules were still running, so it has no verdict
+and wrote no figures to runs/signoff.csv. The first build's figures are in
+runs/top-final.rst. Function figures come from `signoff run --only
 design,bench,coverage,mutants` on the RTL of commit def26c1. Each row names
 its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
 and 3% setup uncertainty, hold at the fast corner. jtf_sector is signed off;
@@ -48,22 +52,23 @@ and in signoff/pending.
 | top's own cells (estimate) | about 12,000 | 14,468 after synthesis, 2,758 flops | runs/top-c7.rst |
 | sector utilization at the start | 46% | 46.0% (1,440.0 x 1,440.2 um core) | runs/sector-placement.rst |
 | sector slack, every mode at both corners | at least 0 | sign-off setup +0.511 ns, hold +0.043 ns (flow's own extraction: +0.069 and +0.043 ns) | `signoff run signoff/jtf_sector.toml`, runs/top-c7.rst |
-| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS passes, 0 antenna violations | sign-off, runs/top-c7.rst |
+| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the closer fill (sign-off checks no density at this level), LVS passes, 0 antenna violations | sign-off at a8611d3, runs/top-rebuild.rst |
 | sector static IR drop | at most 0.3% | 0.070% at 32.0 mW (typ, workload) | sign-off ir and power |
-| top slack, every mode at three corners | at least 0 | sign-off setup -0.999 ns (57 endpoints, the cluster finder's E14 to E15 lane select; flow -0.344 ns after the ECO); hold in func and bist met, in shift -2.173 ns at the scan_in ports | runs/top-final.rst |
-| top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup and shift hold as above; skew between the top's port registers and a sector's 466 to 545 ps at the slow corner, 100 to 132 ps fast | runs/top-final.rst |
-| top DRC, LVS, antennas | clean, no waiver | DRC: global density of Metal1 to Metal5 25.1% to 34.8% (minimum 35%) and 66 windows under 25%, every other rule passes; LVS fails on one short to VSS that the ECO's router left (passes on the routed top before the ECO); 1 antenna net | runs/top-final.rst |
-| top static IR drop | at most 1.3% | 1.554% on VDD, 18.6 mV, in both sign-off runs (170.2 mW) | runs/top-final.rst |
-| top placed WNS | no worse than -0.42 ns | +0.007 ns after repair (-0.93 ns before it, E13 to E14) | runs/top-c7.rst |
-| top WNS at global route after the tree | at least 0 | +0.059 ns (TNS 0); hold -0.031 ns fast, left to the ECO | runs/top-c7.rst |
-| top global route | 0 overflows | 0 before and after repair and 1,846 sector diodes | runs/top-c7.rst |
-| top detailed routing | 0 violations | route stage 0 (two antenna rounds, 185 diodes, 3 nets left over); after the ECO's resizing and four antenna rounds with the router capped at iteration 10, 5 shorts in one place | runs/top-final.rst |
+| top slack, every mode at three corners | at least 0 | sign-off setup -0.210 ns (2 endpoints, the cluster finder's E14 to E15 lane select; -0.999 ns in the first build); hold met in every mode and corner, shift included (-2.173 ns at the scan inputs in the first build) | runs/top-rebuild.rst |
+| top clock tree at sign-off | port registers within 0.5 ns of their mean, clock slew at most 150 ps | fails: port registers up to 0.643 ns late (32 of 579, the west strip), clock slew 162 ps at the typical corner on 8 pins, one leaf of the west tap spread over 1.46 mm | runs/top-rebuild.rst |
+| top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup -0.210 ns as above, hold met; skew between the top's port registers and a sector's 604 to 728 ps at the slow corner | runs/top-rebuild.rst |
+| top DRC, LVS, antennas | clean, no waiver | DRC: not ended in the sign-off run; a KLayout sum of the merged GDS reads Metal1 to Metal5 at 37.5% to 47.4% over the die (35% to 60%) and 8 Metal2 windows of 800 um at 23.0% to 24.8% (at least 25%); LVS passes; 0 antenna nets | runs/top-rebuild.rst |
+| top static IR drop | at most 1.3% | VDD 1.07% (12.9 mV), VSS 0.69%, at 42.2 mW of the top's own cells and 32.03 mW a sector | runs/top-rebuild.rst |
+| top placed WNS | no worse than -0.42 ns | +0.001 ns after repair, on corner-scaled estimates | runs/top-rebuild.rst |
+| top WNS at global route after the tree | at least 0 | +0.056 ns (TNS 0); hold -0.076 ns slow, left to the ECO | runs/top-rebuild.rst |
+| top global route | 0 overflows | 0 before and after repair and 1,851 sector diodes | runs/top-rebuild.rst |
+| top detailed routing | 0 violations | route stage 0 (two antenna rounds, 152 diodes, 1 net left over); after the ECO 0, with 0 antenna nets | runs/top-rebuild.rst |
 | clock skew in a sector | at most 150 ps | 136 ps slow, 57 ps fast (final database, extracted) | runs/sector-route.rst |
 | SRAM read path (A_DOUT to word register) | positive | 0.882 ns | runs/sector-route.rst |
-| scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each | runs/top-c7.rst |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 343 (1.55% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-final.rst |
-| decap | at least half of the free sites | sector 70.3%; top 79.8% (final database) | runs/sector-route.rst, runs/top-final.rst |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (29 checks); jtf_top: SIGNOFF FAIL on slack, electrical, antenna, routing, lvs, ir and drc | runs/top-c7.rst, runs/top-final.rst |
+| scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each, each port buffered | runs/top-rebuild.rst |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 350 (1.59% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-rebuild.rst |
+| decap | at least half of the free sites | sector 70.3%; top 79.6% (final database) | runs/sector-route.rst, runs/top-rebuild.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: no verdict yet, 25 checks pass, slack and clocks open, drc not ended | runs/top-rebuild.rst |
 
 ## Status
 
@@ -75,42 +80,41 @@ levels, mutants and coverage above their bars, the constraints of both
 levels for func, shift and bist, and a flow that takes both levels from
 synthesis to a routed database, a GDS and timing views. jtf_sector is
 signed off: rebuilt from synthesis with the committed files, its flow
-repeated every figure, and `signoff run` in full ends in SIGNOFF PASS. The
-top is routed (0 router violations after its route stage), repaired on
-extracted wires by a scripted ECO, filled and merged with the four sector
-GDS into one GDS with the kit's fill, and its full sign-off runs; of its
-checks, function, equivalence with the RTL and the synthesised netlist,
-crossings, constraints, clocks, the power grid, power, placement and
-gate-level simulation pass, and LVS passes on the routed top before the ECO. The die outlines are fixed: the sector
-1,449.12 x 1,447.74 um (2.098 mm2), the top 3,267.84 x 3,394.86 um (11.094
-mm2) (runs/rtl-freeze.rst). The project's own checks are written and each
-fails on its bad input; on the final netlists the scan shift through all
-40 chains, the four-state reset check and March C- from the TAP pass, and
-the layout targets (utilization, spares, decap, chains, clock gates) and
-TopMetal2 spacing pass at both levels.
+repeated every figure, and `signoff run` in full ends in SIGNOFF PASS, also
+with its GDS made again with the closer metal fill. The top was rebuilt
+from synthesis with each scan chain's ports timed against its own clock,
+the flow's estimates, extraction and ECO at each corner's RC, a stronger
+grid and the closer fill (runs/top-rebuild.rst). Its route stage and ECO end
+with 0 router violations and 0 antenna nets, and of its sign-off checks,
+function, equivalence, crossings, constraints, electrical rules, the power
+grid, static IR drop (VDD 1.07%), power, placement, routing, antennas, LVS
+and gate-level simulation pass. Hold is met in every mode at every corner.
+The die outlines are fixed: the sector 1,449.12 x 1,447.74 um (2.098 mm2),
+the top 3,267.84 x 3,394.86 um (11.094 mm2) (runs/rtl-freeze.rst). The
+project's own checks are written and each fails on its bad input; on the
+final netlists the scan shift through all 40 chains, the four-state reset
+check and March C- from the TAP pass, and the layout targets (utilization,
+spares, decap, chains, clock gates) and TopMetal2 spacing pass at both
+levels.
 
-Open (each in signoff/pending with its figures; runs/top-final.rst):
+Open (each in signoff/pending with its figures; runs/top-rebuild.rst):
 
 - Setup at the top: the cluster finder's E14 to E15 lane select misses by
-  0.999 ns at sign-off (max RC, slow corner) after the ECO, from 1.528 ns
-  before it. The path's one-hot register fans out through chains of small
-  buffers into an AND-OR tree of weak cells with long wires.
-- Shift-mode hold at the scan_in ports (-2.173 ns): the constraints time
-  every scan port against tck's registers, and the core_clk chains' first
-  flops sit 3.1 ns down the core_clk tree. Each chain's ports need their
-  own chain's clock, a change of the constraints that reruns the top.
-- Flat timing: besides the two above, the top's port registers spread
-  over 0.6 ns of core_clk insertion at the slow corner, so their skew to a
-  sector's registers is 466 to 545 ps against 300 ps.
-- DRC: the merged GDS is under the global density minimum of 35% on
-  Metal1 to Metal5 (25.1% to 34.8%) and under 25% in 66 windows of 800 um;
-  every other rule passes. The fill must grow, in the sectors too.
-- Static IR drop on VDD 1.554% against 1.3% beside the vertical channel
-  (review rows R12 and R13).
-- One short between VSS and a signal net on Metal3 in the south strip,
-  left by the ECO's router passes (capped at iteration 10), fails routing
-  and LVS on the final database; four scan ports have no port buffer, and
-  1 net is over the antenna ratio.
+  0.210 ns on 2 endpoints at sign-off (slow corner, max RC), from 0.477 ns
+  before the ECO, whose resizing took it there. A second ECO round on the
+  final database is the next step.
+- The rebuilt top's clock tree: port registers up to 0.643 ns after their
+  mean at the slow corner (limit 0.5 ns) and a clock slew of 162 ps at the
+  typical corner (limit 150 ps), both from one leaf of the west tap whose 8
+  registers are spread over 1.46 mm of the west strip. The first build's
+  tree passed both. The same spread sets the flat skew between the top's
+  port registers and the sectors' registers, 604 to 728 ps at the slow
+  corner against 300 ps.
+- DRC: the sign-off run's drc had not ended. The closer fill lifted the
+  merged GDS's global density of Metal1 to Metal5 to 37.5% to 47.4%
+  (a KLayout sum over the die, minimum 35%), but 8 of its 800 um windows
+  read 23.0% to 24.8% on Metal2 (minimum 25%), over the sectors' road
+  arrays beside the vertical channel, so M2Fil.h is expected to fail there.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   14,468 against 12,000), with the function neither padded nor cut.
 - One top mutant survives, and tb/README.rst gives why and the bench's
@@ -122,19 +126,22 @@ The checks of the requirements' targets that `signoff` does not measure run
 from `make signoff` after the sign-off runs. Each reads final data only, fails
 when an input is missing, and has a `-cases` target that must see it fail on
 a bad input kept in tests/cases/. The figures below come from the final
-databases and netlists of build/jtf_sector (commit df61314) and build/jtf_top
-(its ECO at commit ecc6152), and flat timing from the sign-off run of the
-routed top before its ECO (commit dc4e059); runs/top-final.rst gives the
-commands and output.
+databases and netlists of build/jtf_sector (commit df61314) and of the
+rebuilt build/jtf_top (commits 6f12390 to 9106d6c), and flat timing from the
+sign-off runs of both levels at commits a8611d3 and ac3e088, with the flat
+check of commit 6c9ef3f; runs/top-rebuild.rst gives the output. The
+simulation checks ran as `make -o build/jtf_top/6_final.v -o
+build/jtf_sector/6_final.v ...`, so that make took the netlists as they
+stood.
 
 | check | command | on the data run so far |
 |---|---|---|
 | scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the final top netlist with four final sector netlists (40 chains, 564 shift cycles) |
-| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the final top netlist with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone (earlier placed top) |
+| March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the final top netlist with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone |
 | four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the final top netlist (200 core cycles) |
-| flat timing over both levels, every mode and corner | `make check-flat-timing` | fails on the sign-off netlists and SPEF of the routed top before the ECO: setup -1.528 ns, shift hold -2.173 ns, port-register skew to the sectors up to 545 ps at the slow corner (100 to 132 ps fast) |
-| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner, on the final databases (top: 343 spares, reach 132.1 um, decap 79.8%, 40 chains of at most 436 flops) |
-| TopMetal2 spacing | `make check-tm2-spacing` | passes on the merged top GDS (71 TopMetal2 polygons, 0 places too close) |
+| flat timing over both levels, every mode and corner | `make check-flat-timing` | fails at the slow corner: setup -0.210 ns (the lane select), port-register skew to the sectors 604 to 728 ps; hold met in every mode, and the fast corner passes |
+| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner, on the final databases (top: 350 spares, reach 132.1 um, decap 79.6%, 40 chains of at most 436 flops) |
+| TopMetal2 spacing | `make check-tm2-spacing` | passes on the merged top GDS (71 TopMetal2 polygons, 20 um straps, 0 places too close) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes in CI |
 
 scripts/sim/README.md and scripts/phys/README.md give the details and the

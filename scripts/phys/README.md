@@ -62,27 +62,29 @@ chains and routing.
 
 ### Results on the final databases
 
-`make check-layout-targets PHYS_TOP_SIGNOFF=build/signoff/jtf_top_pre` and
-`make check-tm2-spacing` on build/jtf_sector/6_final.odb and
-build/jtf_top/6_final.odb (after the top's ECO, commit ecc6152, with the
-flow's own SPEF), and `make check-flat-timing
-PHYS_TOP_SIGNOFF=build/signoff/jtf_top_pre` on the sign-off netlist and SPEF
-of the routed top before its ECO (runs/top-final.rst):
+`make check-layout-targets`, `make check-tm2-spacing` and `make
+check-flat-timing` on build/jtf_sector/6_final.odb and the rebuilt
+build/jtf_top/6_final.odb (commits 6f12390 to 9106d6c), with the SPEF and
+netlists of the sign-off runs build/signoff/jtf_sector (commit a8611d3) and
+build/signoff/jtf_top (commit ac3e088), and the flat check of commit 6c9ef3f
+(runs/top-rebuild.rst):
 
 | figure | limit | measured |
 |---|---|---|
 | layout targets, both levels, every mode and corner | as above | pass |
-| top spare gates | about 1.5% | 343 of 7 kinds, 1.55% of 22,139 instances, every input tied |
+| top spare gates | about 1.5% | 350 of 7 kinds, 1.59% of 22,057 instances, every input tied |
 | top spare reach | at most 150 um | 132.1 um |
-| top decap | at least 50% of free sites | 79.8% |
+| top decap | at least 50% of free sites | 79.6% |
 | top scan chains | at most 500 flops | 40 chains, at most 436 flops |
 | top clock gates | 0 | 0 |
-| flat setup WNS, slow | at least 0 | -1.528 ns in func and bist (fails) |
-| flat hold WNS | at least 0 | func and bist met (+0.107 ns slow, +0.043 ns fast); shift -2.173 ns slow, -0.939 ns fast (fails) |
-| flat skew, top port registers to each sector | at most 300 ps | 466 to 545 ps slow (fails), 100 to 132 ps fast |
-| TopMetal2 spacing | 0 places under 5 um | 0 on the merged top GDS (71 polygons wider than 5 um) |
+| flat setup WNS, slow | at least 0 | -0.210 ns in func and bist, the cluster finder's lane select (fails) |
+| flat hold WNS | at least 0 | met in every mode (+0.095 ns slow, +0.043 ns fast) |
+| flat skew, top port registers to each sector | at most 300 ps | 604 to 728 ps slow (fails); the fast corner passes |
+| TopMetal2 spacing | 0 places under 5 um | 0 on the merged top GDS (71 polygons wider than 5 um, 20 um straps) |
 
-The failing cases were not run again on these databases.
+The first final top's figures are in runs/top-final.rst. Up to commit
+6c9ef3f the flat check printed its worst slack beside the first path
+group's path, which need not be the worst; the slack figures were right.
 
 Every check fails on its bad inputs (`make check-phys-cases`):
 

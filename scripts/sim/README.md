@@ -67,6 +67,21 @@ check-reset-x-top check-bist-gate`:
 
 The failing cases were not run again on the final top.
 
+Run on the rebuilt top's final netlist (commits 6f12390 to 9106d6c, with the
+four final sector netlists) by `make -o build/jtf_top/6_final.v -o
+build/jtf_sector/6_final.v check-scan-shift-top check-reset-x-top
+check-bist-gate check-bist-gate-cases`, where the two -o options keep make
+from remaking the netlists:
+
+| check | netlists | result |
+|---|---|---|
+| scan shift, top | rebuilt top with the final sectors | pass: 40 chains, 564 shift cycles |
+| BIST | rebuilt top with the final sectors | pass: March C- done, 5,120 operations, no fail bit |
+| BIST, stuck-at SRAM cell | rebuilt top with the final sectors | fails as it must: status 000000100000000001 |
+| reset, top | rebuilt top with the final sectors | pass: no control output unknown after reset, 200 core cycles checked |
+
+The scan shift check's failing cases were not run again on the rebuilt top.
+
 | case | bad input | result |
 |---|---|---|
 | scan shift | tests/cases/sim_scan_unchained_flop.v, a flop that no chain reaches | fails: h0 is on no chain |
