@@ -172,10 +172,10 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 22,057 instances
    * - rebuilt top, full sign-off (top-rebuild, build jtf_top)
      - ac3e088
-     - no verdict: 25 checks pass, slack and clocks open, drc not ended
+     - SIGNOFF FAIL: 27 checks pass, drc fails, slack and clocks open
      - -0.210 sign-off
      - -0.221
      - met in every mode and corner
      - 0
-     - routing 0, LVS passes; drc not ended (8 Metal2 windows under 25% by a KLayout sum)
+     - routing 0, LVS passes; DRC 8 M2Fil.h windows, 2 M3Fil.c
      - 3,267.84 x 3,394.86 um die

@@ -174,14 +174,24 @@ seg_frame, electrical, routing, LVS and ir passing (VDD 1.07%, VSS 0.69%),
 one antenna net (ratio 206 against 200), and the clock tree misses below.
 
 `signoff run signoff/jtf_top.toml -j 10 --record` on the final database
-had ended every check but drc when this record was written: 25 pass,
-slack and clocks are open with their rows in signoff/pending, and drc's
-density deck was still working through the 800 um window rules (about six
-minutes a rule and layer), so the run has no verdict and wrote no figures to
-runs/signoff.csv. A KLayout sum of the merged GDS over 800 um windows at a
-step of 400 um reads Metal2 at 23.0% to 24.8% in 8 windows over the
-sectors' road arrays beside the vertical channel (minimum 25%), and every
-other layer's windows at 28.4% and more, so M2Fil.h is expected to fail.
+(41 minutes)::
+
+  FAIL  drc          3 of 5 items passed, 2441 s
+        fail rule/M2Fil.h: 8 of 'M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+          800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00), (1600.00, 800.00),
+          (1200.00, 2400.00) and 5 more
+        fail rule/M3Fil.c: 2 of 'M3Fil.c : Min. Metal3:filler space to Metal3 is 0.42 um' at
+          (1598.90, 2561.48) and (1598.90, 2561.49)
+  SIGNOFF FAIL jtf_top (not signed off): 27 passed; failed: drc; open: slack, clocks
+
+Slack and clocks are open with their rows in signoff/pending, and the
+figures are in runs/signoff.csv (setup -0.21033 ns, hold +0.035224 ns,
+170.313 mW). A KLayout sum of the merged GDS over 800 um windows at a step
+of 400 um reads Metal2 at 23.0% to 24.8% in the same 8 windows, over the
+sectors' road arrays beside the vertical channel, and every other layer's
+windows at 28.4% to 71.3%. The M3Fil.c places are on u_sector0's east edge:
+the top's fill keeps 0.42 um from its own Metal3 only, and its no-fill marks
+stop at the sectors' outline.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +223,7 @@ other layer's windows at 28.4% and more, so M2Fil.h is expected to fail.
      - VDD 1.07%, VSS 0.69%
    * - drc
      - density: Metal1 to Metal5 25.1% to 34.8% global, 66 windows under 25%
-     - not ended; global Metal1 to Metal5 37.5% to 47.4% and 8 Metal2
-       windows at 23.0% to 24.8% by a KLayout sum
+     - 8 M2Fil.h windows, 2 M3Fil.c places; global density passes
 
 The clock tree misses come from the west tap's tree: its leaf
 clkbuf_leaf_10_clk_tap_west (sg13g2_buf_8) drives 8 registers spread from

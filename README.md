@@ -30,10 +30,9 @@ SIGNOFF PASS (figures in runs/signoff.csv, equal to the earlier run's). Top
 figures come from the build jtf_top, rebuilt from synthesis through the
 merged GDS and views with the commits 6f12390 to 9106d6c and the signed-off
 sector's views, and from its full sign-off run `signoff run
-signoff/jtf_top.toml -j 10 --record` at commit ac3e088 (runs/top-rebuild.rst). That run had
-ended every check but drc when this was written: 25 pass, slack and clocks
-are open, and drc's density rules were still running, so it has no verdict
-and wrote no figures to runs/signoff.csv. The first build's figures are in
+signoff/jtf_top.toml -j 10 --record` at commit ac3e088, SIGNOFF FAIL: 27 checks pass, drc
+fails, slack and clocks are open (runs/top-rebuild.rst, figures in
+runs/signoff.csv). The first build's figures are in
 runs/top-final.rst. Function figures come from `signoff run --only
 design,bench,coverage,mutants` on the RTL of commit def26c1. Each row names
 its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
@@ -57,8 +56,8 @@ and in signoff/pending.
 | top slack, every mode at three corners | at least 0 | sign-off setup -0.210 ns (2 endpoints, the cluster finder's E14 to E15 lane select; -0.999 ns in the first build); hold met in every mode and corner, shift included (-2.173 ns at the scan inputs in the first build) | runs/top-rebuild.rst |
 | top clock tree at sign-off | port registers within 0.5 ns of their mean, clock slew at most 150 ps | fails: port registers up to 0.643 ns late (32 of 579, the west strip), clock slew 162 ps at the typical corner on 8 pins, one leaf of the west tap spread over 1.46 mm | runs/top-rebuild.rst |
 | top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup -0.210 ns as above, hold met; skew between the top's port registers and a sector's 604 to 728 ps at the slow corner | runs/top-rebuild.rst |
-| top DRC, LVS, antennas | clean, no waiver | DRC: not ended in the sign-off run; a KLayout sum of the merged GDS reads Metal1 to Metal5 at 37.5% to 47.4% over the die (35% to 60%) and 8 Metal2 windows of 800 um at 23.0% to 24.8% (at least 25%); LVS passes; 0 antenna nets | runs/top-rebuild.rst |
-| top static IR drop | at most 1.3% | VDD 1.07% (12.9 mV), VSS 0.69%, at 42.2 mW of the top's own cells and 32.03 mW a sector | runs/top-rebuild.rst |
+| top DRC, LVS, antennas | clean, no waiver | DRC fails: 8 Metal2 windows of 800 um under 25% (M2Fil.h) and 2 places of Metal3 fill too close to a sector's edge (M3Fil.c); the global density passes (Metal1 to Metal5 37.5% to 47.4% by a KLayout sum); LVS passes; 0 antenna nets | runs/top-rebuild.rst |
+| top static IR drop | at most 1.3% | VDD 1.07% (12.9 mV), VSS 0.69% (170.3 mW) | runs/top-rebuild.rst |
 | top placed WNS | no worse than -0.42 ns | +0.001 ns after repair, on corner-scaled estimates | runs/top-rebuild.rst |
 | top WNS at global route after the tree | at least 0 | +0.056 ns (TNS 0); hold -0.076 ns slow, left to the ECO | runs/top-rebuild.rst |
 | top global route | 0 overflows | 0 before and after repair and 1,851 sector diodes | runs/top-rebuild.rst |
@@ -68,7 +67,7 @@ and in signoff/pending.
 | scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each, each port buffered | runs/top-rebuild.rst |
 | spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 350 (1.59% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-rebuild.rst |
 | decap | at least half of the free sites | sector 70.3%; top 79.6% (final database) | runs/sector-route.rst, runs/top-rebuild.rst |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: no verdict yet, 25 checks pass, slack and clocks open, drc not ended | runs/top-rebuild.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: SIGNOFF FAIL, 27 checks pass, drc fails, slack and clocks open | runs/top-rebuild.rst |
 
 ## Status
 
@@ -110,11 +109,12 @@ Open (each in signoff/pending with its figures; runs/top-rebuild.rst):
   tree passed both. The same spread sets the flat skew between the top's
   port registers and the sectors' registers, 604 to 728 ps at the slow
   corner against 300 ps.
-- DRC: the sign-off run's drc had not ended. The closer fill lifted the
-  merged GDS's global density of Metal1 to Metal5 to 37.5% to 47.4%
-  (a KLayout sum over the die, minimum 35%), but 8 of its 800 um windows
-  read 23.0% to 24.8% on Metal2 (minimum 25%), over the sectors' road
-  arrays beside the vertical channel, so M2Fil.h is expected to fail there.
+- DRC: the closer fill lifted the merged GDS's global density of Metal1
+  to Metal5 to 37.5% to 47.4% (minimum 35%), but 8 Metal2 windows of
+  800 um over the sectors' road arrays beside the vertical channel stay
+  under 25% (23.0% to 24.8% by a KLayout sum), and the top's Metal3 fill
+  stands under 0.42 um from a sector's Metal3 in 2 places at its east
+  edge, since the top's no-fill marks stop at the sectors' outline.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   14,468 against 12,000), with the function neither padded nor cut.
 - One top mutant survives, and tb/README.rst gives why and the bench's
