@@ -255,5 +255,16 @@ not beside the worst path: on the first build, -1.528 ns stood beside a
 reset recovery path into u_sector1. The figures were right. Commit 6c9ef3f
 names the worst path, and the run above is with it.
 
+The flat check's failing cases stopped before they ran: the script that
+drops a net into a sector from the top's SPEF looked for the sectors' names
+in the nets' connections, where the SPEF gives only name-map indices, so it
+found none on this SPEF or on the first build's. It now looks the sector
+instances up in the name map, and `make check-flat-timing-cases` reads::
+
+  dropped net *11251
+  flat MISS: 2 drivers with loads have no parasitics (at most 0), the first antenna_sector_13/A
+  flat MISS: FLAT_SECTOR_SPEF .../cases/flat/missing/slow_1p08V_125C.spef cannot be read
+  CHECK FLAT TIMING CASES PASS: both bad inputs fail
+
 Not run again on the rebuilt top: the failing cases of the scan shift
 check, and the stricter antenna deck of `signoff help closing`.

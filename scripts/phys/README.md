@@ -90,7 +90,7 @@ Every check fails on its bad inputs (`make check-phys-cases`):
 
 | check | bad input | fails on |
 |---|---|---|
-| flat timing | the top's SPEF without the net of bist_fail[0] (phys_flat_drop_net.py) | a loaded driver without parasitics |
+| flat timing | the top's SPEF without the first net into a sector, found through the SPEF's name map (phys_flat_drop_net.py) | a loaded driver without parasitics |
 | flat timing | no sector SPEF | the input that cannot be read |
 | layout targets | the sector database with its decap removed, one mux2 spare left, a spare input cut, chain 2 broken at its first flop, the busiest clock leaf made sg13g2_buf_1 and the start utilization set to 40% (phys_layout_bad_database.tcl), read with a clock-path slew limit of 20 ps (phys_clock_slew_bad.sdc) | each of those eight figures |
 | TopMetal2 spacing | a GDS with two 10 um straps 4 um apart over 100 um beside three pairs that keep the rule (phys_tm2_spacing_bad.py) | exactly that one pair |
