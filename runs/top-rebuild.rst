@@ -225,10 +225,12 @@ stop at the sectors' outline.
      - density: Metal1 to Metal5 25.1% to 34.8% global, 66 windows under 25%
      - 8 M2Fil.h windows, 2 M3Fil.c places; global density passes
 
-The clock tree misses come from the west tap's tree: its leaf
-clkbuf_leaf_10_clk_tap_west (sg13g2_buf_8) drives 8 registers spread from
-y = 1,865 to 3,321 um along the west strip's column, 0.28 pF of wire. The
-same tree sets the flat skew below. The first build's tree passed both
+The clock tree misses are both in the west tap's tree. The latest port
+register is the segment input's seg_phi_q[118] (3.861 ns against a mean of
+3.218 ns), and the leaf clkbuf_leaf_10_clk_tap_west (sg13g2_buf_8) drives 8
+registers spread from y = 1,865 to 3,321 um along the west strip's column,
+0.28 pF of wire, which gives the slew. The same late registers set the flat
+skew below. The first build's tree passed both
 checks; its sinks there were clustered differently.
 
 Own checks on the rebuilt top

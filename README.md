@@ -104,11 +104,12 @@ Open (each in signoff/pending with its figures; runs/top-rebuild.rst):
   final database is the next step.
 - The rebuilt top's clock tree: port registers up to 0.643 ns after their
   mean at the slow corner (limit 0.5 ns) and a clock slew of 162 ps at the
-  typical corner (limit 150 ps), both from one leaf of the west tap whose 8
-  registers are spread over 1.46 mm of the west strip. The first build's
-  tree passed both. The same spread sets the flat skew between the top's
-  port registers and the sectors' registers, 604 to 728 ps at the slow
-  corner against 300 ps.
+  typical corner (limit 150 ps), both in the west tap's tree: the latest
+  port register is the segment input's seg_phi_q[118] in the west strip,
+  and one leaf drives 8 registers spread over 1.46 mm of the strip. The
+  first build's tree passed both. The same late registers set the flat
+  skew between the top's port registers and the sectors' registers, 604 to
+  728 ps at the slow corner against 300 ps.
 - DRC: the closer fill lifted the merged GDS's global density of Metal1
   to Metal5 to 37.5% to 47.4% (minimum 35%), but 8 Metal2 windows of
   800 um over the sectors' road arrays beside the vertical channel stay
