@@ -132,6 +132,10 @@ region is back to that of the first build (reports/3_2_place.txt)::
      - -1.528 ns
      - see below
 
+The detailed route ran at twelve threads, with a CI run of the repository
+on the same machine for its first half hour, and took 63 minutes to 0
+against 58 at eight threads in the first build.
+
 The clock tree's latency rose by about 1 ns with the scaled wire
 estimates, and the tree stage put 60 delay buffers ahead of the sectors'
 clock pins (24 before). The 16 chain-port buffers went in at detailed
