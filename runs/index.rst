@@ -161,6 +161,33 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - 0; Metal1 to Metal5 37.7% to 46.0% over the outline
      - 1,449.12 x 1,447.74 um die
+   * - first rebuild at the old slew limit (top-rebuild, build jtf_top)
+     - 6f12390, c8271e5
+     - global route, stopped (GRT-0232)
+     - +0.001 placed (scaled estimates)
+     - n/a
+     - n/a
+     - 200 first route, 183 after diodes, at the channels' cross
+     - not run
+     - 528 repeaters in the vertical channel
+   * - old placement with the new grid, sign-off ir only (top-rebuild, build jtf_top_irexp)
+     - 9106d6c's grid settings on the first final database
+     - ir check, no sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - VDD 1.09%, VSS 0.69% (old grid 1.554%, 0.93%)
+   * - rebuilt top before its ECO, full sign-off, stopped before drc (top-rebuild, build jtf_top_pre2)
+     - 9106d6c
+     - fill stage database, trial
+     - -0.477 sign-off
+     - -1.526
+     - -0.125 slow at seg_frame
+     - 0
+     - routing and LVS pass, 1 antenna net; drc not run
+     - VDD 1.07%
    * - top rebuilt from synthesis, route stage, ECO, GDS, views (top-rebuild, build jtf_top)
      - 6f12390 to 9106d6c
      - final database, merged GDS, views
