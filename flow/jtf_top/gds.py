@@ -108,7 +108,11 @@ if empty:
 # inside a seal ring frame just outside the die, with no-fill marks over
 # every cell on the device layers. The sectors carry their own fill up to
 # Metal5 and get no-fill marks there; over them only the top metals are
-# filled, against the sectors' TopMetal1 supply straps.
+# filled, against the sectors' TopMetal1 supply straps. The sectors' marks
+# reach sector_fill_margin past their outline: at the outline itself, the
+# rebuilt top's Metal3 fill stood under 0.42 um from a sector's pins in two
+# places (M3Fil.c).
+sector_fill_margin = 1.0
 frame = pya.Region(pya.Box(die.enlarged(20.0, 20.0).to_itype(scratch.dbu)))
 frame -= pya.Region(die.to_itype(scratch.dbu))
 scratch_top.shapes(scratch.layer(*edge_seal)).insert(frame)
@@ -116,8 +120,9 @@ sector_tm1 = pya.Region(sector.begin_shapes_rec(design.layer(*top_metal1)))
 for instance in design_top.each_inst():
     box = instance.bbox()
     if instance.cell_index == sector.cell_index():
+        margin = int(round(sector_fill_margin / scratch.dbu))
         for layer in sector_filled_layers:
-            scratch_top.shapes(scratch.layer(layer, nofill_datatype)).insert(box)
+            scratch_top.shapes(scratch.layer(layer, nofill_datatype)).insert(box.enlarged(margin, margin))
         scratch_top.shapes(scratch.layer(*top_metal1)).insert(sector_tm1.transformed(instance.cplx_trans))
     else:
         for layer in device_layers:
