@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 set ::SDC_SCAN_FREE 1
 load_design $::env(BUILD_DIR)/3_2_place.odb
+set_clock_wire_rc
 set_max_transition $repair_slew [current_design]
 
 set block [ord::get_db_block]
@@ -134,6 +136,11 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -sink_clusteri
   -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -dont_use_dummy_load
 
+set leaf_span_limit 300.0
+set leaf_group_span 150.0
+lassign [split_spread_leaves $leaf_span_limit $leaf_group_span] spread_leaves spread_buffers
+puts "spread leaves split: $spread_leaves, buffers added $spread_buffers"
+
 # The builder left the tck root with 16 loads. A tree net with more loads
 # than the fanout limit gets a level of buffers, each taking at most eight of
 # them in order of place, so that all its loads see the same added stage.
@@ -183,20 +190,9 @@ estimate_parasitics -placement
 # The sectors' views give their clock latency as a clock tree path arc on
 # core_clk, so a sector pin must lead the top's registers by that much. The
 # taps and the sector branches that arrive early get one buffer at their root
-# at a time until every group lies within a step of the latest. The taps wait
+# each round until every group lies within a step of the latest. The taps wait
 # for a late sector pin by clock_tap_delay_limit at most: beyond that the
 # sector's own insertion delay or pin load is what must change.
-proc view_latency {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set start [string first {pin("core_clk")} $text]
-  set arc [string first max_clock_tree_path $text $start]
-  if {$start < 0 || $arc < 0 || ![regexp -start $arc {values\("([-0-9.eE+]+)"\)} $text -> value]} {
-    error "no clock tree path on core_clk in $path"
-  }
-  return $value
-}
 set sector_latency [view_latency $::env(SECTOR_SLOW_LIB)]
 
 proc clock_pins_of {net} {
@@ -235,7 +231,11 @@ set step_limit 0.05
 set clock_tap_delay_limit 1.0
 set added 0
 set tap_start ""
-for {set round 0} {$round < 60} {incr round} {
+# The first rebuild's balance, one buffer a round, stopped at its cap of 60
+# buffers with the sectors 0.13 ns apart; each tap needs about 20 behind it.
+set balance_rounds 80
+set balance_done 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
   set arrivals [dict create]
   dict for {name group} $groups {
     lassign $group root pins latency
@@ -246,32 +246,53 @@ for {set round 0} {$round < 60} {incr round} {
     set tap_start [tcl::mathfunc::max {*}$taps]
   }
   set latest [expr {min([tcl::mathfunc::max {*}[dict values $arrivals]], $tap_start + $clock_tap_delay_limit)}]
-  set early ""
+  set early {}
   dict for {name arrival} $arrivals {
-    if {$latest - $arrival > $step_limit && ($early eq "" || $arrival < [dict get $arrivals $early])} {
-      set early $name
+    if {$latest - $arrival > $step_limit} {
+      lappend early $name
     }
   }
-  if {$early eq ""} break
-  lassign [dict get $groups $early] root pins latency
-  set input [$root findITerm A]
-  set parent [$input getNet]
-  lassign [$root getLocation] x y
-  set delay [place_buffer clk_delay_$added sg13g2_buf_4 $x $y]
-  set net [clock_net clk_delay_$added]
-  $input disconnect
-  [$delay findITerm A] connect $parent
-  [$delay findITerm X] connect $net
-  $input connect $net
+  if {![llength $early]} {
+    set balance_done 1
+    break
+  }
+  # one buffer a round at the root of every group that is early
+  foreach name $early {
+    lassign [dict get $groups $name] root pins latency
+    set input [$root findITerm A]
+    set parent [$input getNet]
+    lassign [$root getLocation] x y
+    set delay [place_buffer clk_delay_$added sg13g2_buf_4 $x $y]
+    set net [clock_net clk_delay_$added]
+    $input disconnect
+    [$delay findITerm A] connect $parent
+    [$delay findITerm X] connect $net
+    $input connect $net
+    incr added
+  }
   global_connect
-  incr added
   estimate_parasitics -placement
 }
+if {!$balance_done} {
+  puts "WARNING: the clock balance stopped at $balance_rounds rounds"
+}
+
+# Port registers whose leaf arrives early against the balance's target get
+# buffers at their leaf, so that the top's port registers lie within the
+# window that the sectors' registers leave: the flat check allows 0.3 ns
+# between any port register and any register of a sector.
+set port_tolerance 0.05
+set port_rounds 10
+lassign [balance_port_leaves $latest $port_tolerance $port_rounds sg13g2_buf_2 clk_port_delay \
+  {estimate_parasitics -placement}] port_added port_before port_after
 detailed_placement
 
 set report [open $::env(BUILD_DIR)/reports/4_1_clock.txt w]
-puts $report [format "sector latency in the views %.3f ns, delay buffers %d, latest tap before them %.3f ns" \
-  $sector_latency $added $tap_start]
+puts $report [format "sector latency in the views %.3f ns, delay buffers %d, latest tap before them %.3f ns, balanced %s" \
+  $sector_latency $added $tap_start [expr {$balance_done ? "yes" : "no, stopped at $balance_rounds rounds"}]]
+puts $report "spread leaves split $spread_leaves, buffers added $spread_buffers"
+puts $report [format "port register leaves: target %.3f ns, buffers added %d, arrival %.3f to %.3f ns before, %.3f to %.3f after" \
+  $latest $port_added {*}$port_before {*}$port_after]
 dict for {name group} $groups {
   lassign $group root pins latency
   set values [lmap pin $pins {get_property $pin arrival_max_rise}]

@@ -110,7 +110,7 @@ $(eval $(call top_stage,picture,picture.tcl,$(TOP_BUILD)/3_2_place.odb,jtf_top_p
 top-place: top-timing top-groute top-picture
 
 # clock trees, spares, routing, fill and the ECO round
-$(eval $(call top_stage,cts,cts.tcl,$(TOP_BUILD)/3_2_place.odb,4_1_cts.odb))
+$(eval $(call top_stage,cts,cts.tcl,$(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/clock_balance.tcl,4_1_cts.odb))
 $(eval $(call top_stage,spares,spares.tcl,$(TOP_BUILD)/4_1_cts.odb,4_2_spares.odb))
 $(eval $(call top_stage,route_global,global_route_final.tcl,$(TOP_BUILD)/4_2_spares.odb $(TOP_FLOW)/routing.tcl,5_1_groute.odb))
 $(eval $(call top_stage,route,detail_route.tcl,$(TOP_BUILD)/5_1_groute.odb $(TOP_FLOW)/routing.tcl,5_2_route.odb,$(TOP_ROUTE_THREADS)))
