@@ -60,7 +60,10 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   # Buffers are not removed, as in the sector's ECO: the merged net would
   # need an estimate from global routes, which a routed database loaded
   # here has only in part (RSZ-0074 on the first buffer tried).
-  repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal -repair_tns 100
+  # The last gasp's sizing on the worst paths stays in: in the rebuilt top's
+  # first ECO, without it, the repair resized 11 cells and stopped at -0.151
+  # ns by its own estimate (-0.210 at sign-off).
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin
   # Decap beside each new or changed cell makes room for the legaliser, which
   # then moves only those cells.

@@ -6,7 +6,12 @@ set route_strip_adjustment 0.1
 set route_region_edge_gap 10.0
 set route_slew_margin 30
 set route_cap_margin 20
-set route_setup_margin 0.05
+# The rebuilt top read +0.056 ns of setup slack at the end of the global
+# route stage and -0.477 ns once routed and extracted, on the cluster
+# finder's lane select. The repair on routed lengths keeps 0.3 ns of that
+# gap back; the rest is left to the ECO on extracted wires, since a larger
+# margin repairs most of the crowded cluster block.
+set route_setup_margin 0.3
 set route_hold_margin 0.10
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_hold_margin 0.02
