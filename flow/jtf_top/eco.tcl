@@ -42,7 +42,9 @@ set router_ran 0
 set eco_route_args [list -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1]
 set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
-if {$worst_setup < 0 || $worst_hold < 0} {
+source $::env(FLOW_DIR)/eco_clock.tcl
+set clock_early [eco_port_leaves_early]
+if {$worst_setup < 0 || $worst_hold < 0 || $clock_early} {
   # Only the plain fill goes: the kit's decap cells are spacers too, and
   # remove_fillers would take all of them with it.
   set fill_removed 0
@@ -57,6 +59,9 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   est::set_parasitics_src placement
   global_route -start_incremental
   est::set_parasitics_src placement
+  # the clock step first, so that the repairs see the new clock arrivals
+  lassign [eco_balance_port_leaves] clock_added clock_line
+  puts $report $clock_line
   # Buffers are not removed, as in the sector's ECO: the merged net would
   # need an estimate from global routes, which a routed database loaded
   # here has only in part (RSZ-0074 on the first buffer tried).

@@ -130,7 +130,7 @@ $(TOP_BUILD)/$(1).spef: $(TOP_BUILD)/stamps/extract_$(1)
 	  || { tail -30 $(abspath $(TOP_BUILD))/logs/$(1)_extract.log; exit 1; }
 endef
 $(eval $(call top_extract,6_1_fill))
-$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl,6_final.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/clock_balance.tcl,6_final.odb,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_extract,6_final))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
