@@ -267,6 +267,19 @@ if {$router_ran} {
 puts $report "antenna rounds $antenna_rounds, violations [check_antennas -report_file $::env(BUILD_DIR)/reports/6_antennas.rpt]"
 close $report
 
+# A net that bears an instance's name stops Verilog readers (Yosys,
+# Icarus Verilog, Verilator): the clock step names each new net after its
+# buffer, and the first build with it wrote clk_eco_port_delay_9 both ways.
+# Such nets get "_net" appended.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # The database, DEF and netlist; the final extraction runs on them in a
 # session of its own.
 write_db $::env(BUILD_DIR)/6_final.odb
