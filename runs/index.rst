@@ -206,3 +206,39 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - routing 0, LVS passes; DRC 8 M2Fil.h windows, 2 M3Fil.c
      - 3,267.84 x 3,394.86 um die
+   * - rebuilt top's routed database with the Metal2 fill and no-fill margin, sign-off drc alone (top-clock, build jtf_top_gdstest)
+     - 48bbdd4, dbd767e
+     - merged GDS, trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes (nothing under the drc row)
+     - Metal2 windows 26.3% at least
+   * - sector GDS with the Metal2 fill, full sign-off (top-clock, build jtf_sector)
+     - 48bbdd4
+     - SIGNOFF PASS, 28 checks
+     - +0.511 sign-off
+     - 0
+     - +0.043
+     - 0
+     - 0 markers
+     - as before
+   * - top built from its tree stage, route stage, ECO, GDS, views (top-clock, build jtf_top)
+     - 48bbdd4 to 96552d8
+     - final database, merged GDS, views
+     - -0.563 before the ECO, -0.285 after it (flow, corner RC)
+     - -0.285
+     - +0.052 slow, +0.042 fast (flow)
+     - 0
+     - router 0
+     - 22,241 instances
+   * - top built from its tree stage, full sign-off (top-clock, build jtf_top)
+     - 96552d8
+     - SIGNOFF OPEN: 29 checks pass, slack open
+     - -0.285 sign-off
+     - -0.285
+     - met in every mode and corner
+     - 0
+     - routing 0, LVS passes, DRC passes
+     - 3,267.84 x 3,394.86 um die

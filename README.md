@@ -24,20 +24,20 @@ signed-off sector's views and the sources of commit ba7ff42.
 
 Sector figures come from the build jtf_sector, rebuilt from synthesis at
 commit df61314 with the same sources and scripts as its earlier sign-off
-(every flow figure repeated exactly), its GDS made again with the closer
-metal fill at commit a8611d3, and its full sign-off run at that commit,
-SIGNOFF PASS (figures in runs/signoff.csv, equal to the earlier run's). Top
-figures come from the build jtf_top, rebuilt from synthesis through the
-merged GDS and views with the commits 6f12390 to 9106d6c and the signed-off
-sector's views, and from its full sign-off run `signoff run
-signoff/jtf_top.toml -j 10 --record` at commit ac3e088, SIGNOFF FAIL: 27 checks pass, drc
-fails, slack and clocks are open (runs/top-rebuild.rst, figures in
-runs/signoff.csv). The first build's figures are in
-runs/top-final.rst. Function figures come from `signoff run --only
+(every flow figure repeated exactly), its GDS made again with the Metal2
+fill of commit 48bbdd4, and its full sign-off run at that commit, SIGNOFF
+PASS (figures in runs/signoff.csv, equal to the earlier runs'). Top figures
+come from the build jtf_top, built again from its clock tree stage with the
+commits 48bbdd4 to 96552d8 (synthesis to placement repeated byte for byte)
+and the signed-off sector's views, through the ECO, merged GDS and views,
+and from its full sign-off run `signoff run signoff/jtf_top.toml -j 10
+--record` at commit 96552d8, SIGNOFF OPEN: 29 checks pass, slack open (runs/top-clock.rst, figures in
+runs/signoff.csv). The earlier builds' figures are in runs/top-rebuild.rst
+and runs/top-final.rst. Function figures come from `signoff run --only
 design,bench,coverage,mutants` on the RTL of commit def26c1. Each row names
 its run record. Slack is at the slow corner (1.08 V, 125 C) with 5% derate
 and 3% setup uncertainty, hold at the fast corner. jtf_sector is signed off;
-jtf_top is routed to a merged GDS and not signed off: its misses are below
+jtf_top is routed to a merged GDS and not signed off: its one miss is below
 and in signoff/pending.
 
 | target | limit | measured | run |
@@ -51,23 +51,23 @@ and in signoff/pending.
 | top's own cells (estimate) | about 12,000 | 14,468 after synthesis, 2,758 flops | runs/top-c7.rst |
 | sector utilization at the start | 46% | 46.0% (1,440.0 x 1,440.2 um core) | runs/sector-placement.rst |
 | sector slack, every mode at both corners | at least 0 | sign-off setup +0.511 ns, hold +0.043 ns (flow's own extraction: +0.069 and +0.043 ns) | `signoff run signoff/jtf_sector.toml`, runs/top-c7.rst |
-| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the closer fill (sign-off checks no density at this level), LVS passes, 0 antenna violations | sign-off at a8611d3, runs/top-rebuild.rst |
+| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers with the Metal2 fill of 48bbdd4 (sign-off checks no density at this level), LVS passes, 0 antenna violations | sign-off at 48bbdd4, runs/top-clock.rst |
 | sector static IR drop | at most 0.3% | 0.070% at 32.0 mW (typ, workload) | sign-off ir and power |
-| top slack, every mode at three corners | at least 0 | sign-off setup -0.210 ns (2 endpoints, the cluster finder's E14 to E15 lane select; -0.999 ns in the first build); hold met in every mode and corner, shift included (-2.173 ns at the scan inputs in the first build) | runs/top-rebuild.rst |
-| top clock tree at sign-off | port registers within 0.5 ns of their mean, clock slew at most 150 ps | fails: port registers up to 0.643 ns late (32 of 579, the west strip), clock slew 162 ps at the typical corner on 8 pins, one leaf of the west tap spread over 1.46 mm | runs/top-rebuild.rst |
-| top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails: setup -0.210 ns as above, hold met; skew between the top's port registers and a sector's 604 to 728 ps at the slow corner | runs/top-rebuild.rst |
-| top DRC, LVS, antennas | clean, no waiver | DRC fails: 8 Metal2 windows of 800 um under 25% (M2Fil.h) and 2 places of Metal3 fill too close to a sector's edge (M3Fil.c); the global density passes (Metal1 to Metal5 37.5% to 47.4% by a KLayout sum); LVS passes; 0 antenna nets | runs/top-rebuild.rst |
-| top static IR drop | at most 1.3% | VDD 1.07% (12.9 mV), VSS 0.69% (170.3 mW) | runs/top-rebuild.rst |
+| top slack, every mode at three corners | at least 0 | sign-off setup -0.285 ns on 1 endpoint (the cluster finder's E14 to E15 lane select, here_q[53] to lanes[3].u_select.span_q[9], whose capture clock comes 0.44 ns before the launch clock in the south tap's tree; -0.210 ns on 2 endpoints in the previous build); hold met in every mode and corner | runs/top-clock.rst |
+| top clock tree at sign-off | port registers within 0.5 ns of their mean, clock slew at most 150 ps | passes (33 of 33 items; the previous build missed both) | runs/top-clock.rst |
+| top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails on setup only: -0.285 ns as above at the slow corner; skew between the top's port registers and a sector's 159 to 281 ps (604 to 728 ps before); hold met (+0.084 ns slow, +0.040 ns fast) | runs/top-clock.rst |
+| top DRC, LVS, antennas | clean, no waiver | DRC passes, the density rules included (M2Fil.h and M3Fil.c failed in the previous build); LVS passes; antennas pass | runs/top-clock.rst |
+| top static IR drop | at most 1.3% | VDD 1.08% (13.0 mV), VSS 0.71% (8.6 mV) (170.8 mW) | runs/top-clock.rst |
 | top placed WNS | no worse than -0.42 ns | +0.001 ns after repair, on corner-scaled estimates | runs/top-rebuild.rst |
-| top WNS at global route after the tree | at least 0 | +0.056 ns (TNS 0); hold -0.076 ns slow, left to the ECO | runs/top-rebuild.rst |
-| top global route | 0 overflows | 0 before and after repair and 1,851 sector diodes | runs/top-rebuild.rst |
-| top detailed routing | 0 violations | route stage 0 (two antenna rounds, 152 diodes, 1 net left over); after the ECO 0, with 0 antenna nets | runs/top-rebuild.rst |
+| top WNS at global route after the tree | at least 0 | -0.076 ns (seg_frame into seg_valid_q[10], TNS -0.105 ns), the lane select at +0.294 ns at least with a 0.3 ns repair margin; hold +0.249 ns slow, +0.051 ns fast | runs/top-clock.rst |
+| top global route | 0 overflows | 0 before and after repair and 1,856 sector diodes | runs/top-clock.rst |
+| top detailed routing | 0 violations | route stage 0 (two antenna rounds beside 174 and 18 gates, 1 net left over); after the ECO 0 | runs/top-clock.rst |
 | clock skew in a sector | at most 150 ps | 136 ps slow, 57 ps fast (final database, extracted) | runs/sector-route.rst |
 | SRAM read path (A_DOUT to word register) | positive | 0.882 ns | runs/sector-route.rst |
 | scan chains | at most 500 flops | sector 8 of at most 368; top six core_clk chains of 432 to 436, one fab_clk of 82, one tck of 64, one clock each, each port buffered | runs/top-rebuild.rst |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 350 (1.59% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-rebuild.rst |
-| decap | at least half of the free sites | sector 70.3%; top 79.6% (final database) | runs/sector-route.rst, runs/top-rebuild.rst |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: SIGNOFF FAIL, 27 checks pass, drc fails, slack and clocks open | runs/top-rebuild.rst |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 350 (1.57% of the final instances), 132.1 um on its final database | runs/sector-route.rst, runs/top-clock.rst |
+| decap | at least half of the free sites | sector 70.3%; top 77.7% (final database) | runs/sector-route.rst, runs/top-clock.rst |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks); jtf_top: SIGNOFF OPEN: 29 checks pass, slack open | runs/top-clock.rst |
 
 ## Status
 
@@ -80,46 +80,46 @@ levels for func, shift and bist, and a flow that takes both levels from
 synthesis to a routed database, a GDS and timing views. jtf_sector is
 signed off: rebuilt from synthesis with the committed files, its flow
 repeated every figure, and `signoff run` in full ends in SIGNOFF PASS, also
-with its GDS made again with the closer metal fill. The top was rebuilt
-from synthesis with each scan chain's ports timed against its own clock,
-the flow's estimates, extraction and ECO at each corner's RC, a stronger
-grid and the closer fill (runs/top-rebuild.rst). Its route stage and ECO end
-with 0 router violations and 0 antenna nets, and of its sign-off checks,
-function, equivalence, crossings, constraints, electrical rules, the power
-grid, static IR drop (VDD 1.07%), power, placement, routing, antennas, LVS
-and gate-level simulation pass. Hold is met in every mode at every corner.
-The die outlines are fixed: the sector 1,449.12 x 1,447.74 um (2.098 mm2),
-the top 3,267.84 x 3,394.86 um (11.094 mm2) (runs/rtl-freeze.rst). The
-project's own checks are written and each fails on its bad input; on the
-final netlists the scan shift through all 40 chains, the four-state reset
-check and March C- from the TAP pass, and the layout targets (utilization,
-spares, decap, chains, clock gates) and TopMetal2 spacing pass at both
-levels.
+with its GDS made again with the Metal2 fill of commit 48bbdd4. The top was
+built again from its clock tree stage with clock estimates at Metal4's RC,
+spread leaves split, a balance run to its end, port-register leaves raised
+at the tree stage and again in the ECO on extracted wires, a 0.3 ns setup
+margin at global route, and the new fill (runs/top-clock.rst). Of its
+sign-off checks, all but slack pass: function, equivalence, crossings,
+constraints, electrical rules, clocks (port registers and clock slew,
+which failed before), the power grid, static IR drop, power, placement,
+routing, antennas, LVS, gate-level simulation and DRC with its density rules. Hold is
+met in every mode at every corner. The die outlines are fixed: the sector
+1,449.12 x 1,447.74 um (2.098 mm2), the top 3,267.84 x 3,394.86 um
+(11.094 mm2) (runs/rtl-freeze.rst). The project's own checks are written
+and each fails on its bad input; on the final netlists the scan shift
+through all 40 chains, the four-state reset check and March C- from the TAP
+pass, the layout targets (utilization, spares, decap, chains, clock gates)
+and TopMetal2 spacing pass at both levels, and flat timing passes on skew
+and hold.
 
-Open (each in signoff/pending with its figures; runs/top-rebuild.rst):
+Open (each in signoff/pending with its figures; runs/top-clock.rst):
 
-- Setup at the top: the cluster finder's E14 to E15 lane select misses by
-  0.210 ns on 2 endpoints at sign-off (slow corner, max RC), from 0.477 ns
-  before the ECO, whose resizing took it there. A second ECO round on the
-  final database is the next step.
-- The rebuilt top's clock tree: port registers up to 0.643 ns after their
-  mean at the slow corner (limit 0.5 ns) and a clock slew of 162 ps at the
-  typical corner (limit 150 ps), both in the west tap's tree: the latest
-  port register is the segment input's seg_phi_q[118] in the west strip,
-  and one leaf drives 8 registers spread over 1.46 mm of the strip. The
-  first build's tree passed both. The same late registers set the flat
-  skew between the top's port registers and the sectors' registers, 604 to
-  728 ps at the slow corner against 300 ps.
-- DRC: the closer fill lifted the merged GDS's global density of Metal1
-  to Metal5 to 37.5% to 47.4% (minimum 35%), but 8 Metal2 windows of
-  800 um over the sectors' road arrays beside the vertical channel stay
-  under 25% (23.0% to 24.8% by a KLayout sum), and the top's Metal3 fill
-  stands under 0.42 um from a sector's Metal3 in 2 places at its east
-  edge, since the top's no-fill marks stop at the sectors' outline.
+- Setup at the top: one endpoint of the cluster finder's E14 to E15 lane
+  select misses by 0.285 ns at sign-off (here_q[53] to
+  lanes[3].u_select.span_q[9]). The data path is as before; the capture
+  register's clock arrives 0.44 ns before the launch register's, on two
+  branches of the south tap's tree (clkbuf_1_0_* against clkbuf_1_1_*).
+  The ECO's resizing estimated +0.108 ns on its own wires and the routed,
+  extracted result read -0.285 ns. A second ECO round, or useful skew on
+  that leaf, is the next step.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
   14,468 against 12,000), with the function neither padded nor cut.
 - One top mutant survives, and tb/README.rst gives why and the bench's
   other holes.
+- Weaknesses found and not yet acted on: the top's global route reports
+  GRT-0114 (a capacity of 0 wrapped to 65,529 tracks) on one column of
+  gcells where the west routing region's border runs along the west
+  sectors' east edge, so global routing sees Metal2 and Metal4 room that
+  the sectors' obstruction does not leave there; the global route's
+  estimates read setup 0.5 ns better than extraction on the lane select;
+  and the top's tree spreads its south tap's registers over about 0.3 ns,
+  which the balance of taps and port-register leaves does not touch.
 
 ## Own checks
 
@@ -127,21 +127,20 @@ The checks of the requirements' targets that `signoff` does not measure run
 from `make signoff` after the sign-off runs. Each reads final data only, fails
 when an input is missing, and has a `-cases` target that must see it fail on
 a bad input kept in tests/cases/. The figures below come from the final
-databases and netlists of build/jtf_sector (commit df61314) and of the
-rebuilt build/jtf_top (commits 6f12390 to 9106d6c), and flat timing from the
-sign-off runs of both levels at commits a8611d3 and ac3e088, with the flat
-check of commit 6c9ef3f; runs/top-rebuild.rst gives the output. The
-simulation checks ran as `make -o build/jtf_top/6_final.v -o
-build/jtf_sector/6_final.v ...`, so that make took the netlists as they
-stood.
+databases and netlists of build/jtf_sector (commit df61314) and of
+build/jtf_top built from its tree stage (commits 48bbdd4 to 96552d8), and
+flat timing from the sign-off runs of both levels at commits 48bbdd4 and
+96552d8; runs/top-clock.rst gives the output. The simulation checks ran as
+`make -o build/jtf_top/6_final.v -o build/jtf_sector/6_final.v ...`, so
+that make took the netlists as they stood.
 
 | check | command | on the data run so far |
 |---|---|---|
-| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the final top netlist with four final sector netlists (40 chains, 564 shift cycles) |
+| scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the final top netlist with four final sector netlists (40 chains, 564 shift cycles); both bad cases fail |
 | March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the final top netlist with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone |
 | four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the final top netlist (200 core cycles) |
-| flat timing over both levels, every mode and corner | `make check-flat-timing` | fails at the slow corner: setup -0.210 ns (the lane select), port-register skew to the sectors 604 to 728 ps; hold met in every mode, and the fast corner passes |
-| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner, on the final databases (top: 350 spares, reach 132.1 um, decap 79.6%, 40 chains of at most 436 flops) |
+| flat timing over both levels, every mode and corner | `make check-flat-timing` | fails on setup only, at the slow corner in func and bist: -0.285 ns (the lane select); skew from the top's port registers (3.748 to 4.063 ns at slow) to each sector's registers 159 to 281 ps; hold met in every mode (+0.084 ns slow, +0.040 ns fast); shift passes |
+| utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner, on the final databases (top: 350 spares, 1.57% of 22,241 instances, reach 132.1 um, decap 77.7%, 40 chains of at most 436 flops) |
 | TopMetal2 spacing | `make check-tm2-spacing` | passes on the merged top GDS (71 TopMetal2 polygons, 20 um straps, 0 places too close) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes in CI |
 

@@ -63,26 +63,27 @@ chains and routing.
 ### Results on the final databases
 
 `make check-layout-targets`, `make check-tm2-spacing` and `make
-check-flat-timing` on build/jtf_sector/6_final.odb and the rebuilt
-build/jtf_top/6_final.odb (commits 6f12390 to 9106d6c), with the SPEF and
-netlists of the sign-off runs build/signoff/jtf_sector (commit a8611d3) and
-build/signoff/jtf_top (commit ac3e088), and the flat check of commit 6c9ef3f
-(runs/top-rebuild.rst):
+check-flat-timing` on build/jtf_sector/6_final.odb and
+build/jtf_top/6_final.odb built from its tree stage (commits 48bbdd4 to
+96552d8), with the SPEF and netlists of the sign-off runs
+build/signoff/jtf_sector (commit 48bbdd4) and build/signoff/jtf_top
+(commit 96552d8) (runs/top-clock.rst):
 
 | figure | limit | measured |
 |---|---|---|
 | layout targets, both levels, every mode and corner | as above | pass |
-| top spare gates | about 1.5% | 350 of 7 kinds, 1.59% of 22,057 instances, every input tied |
+| top spare gates | about 1.5% | 350 of 7 kinds, 1.57% of 22,241 instances, every input tied |
 | top spare reach | at most 150 um | 132.1 um |
-| top decap | at least 50% of free sites | 79.6% |
+| top decap | at least 50% of free sites | 77.7% |
 | top scan chains | at most 500 flops | 40 chains, at most 436 flops |
 | top clock gates | 0 | 0 |
-| flat setup WNS, slow | at least 0 | -0.210 ns in func and bist, the cluster finder's lane select (fails) |
-| flat hold WNS | at least 0 | met in every mode (+0.095 ns slow, +0.043 ns fast) |
-| flat skew, top port registers to each sector | at most 300 ps | 604 to 728 ps slow (fails); the fast corner passes |
+| flat setup WNS, slow | at least 0 | -0.285 ns in func and bist, the cluster finder's lane select (fails) |
+| flat hold WNS | at least 0 | met in every mode (+0.084 ns slow, +0.040 ns fast) |
+| flat skew, top port registers to each sector | at most 300 ps | 159 to 281 ps over every mode and corner |
 | TopMetal2 spacing | 0 places under 5 um | 0 on the merged top GDS (71 polygons wider than 5 um, 20 um straps) |
 
-The first final top's figures are in runs/top-final.rst. Up to commit
+The previous builds' figures are in runs/top-rebuild.rst and
+runs/top-final.rst. Up to commit
 6c9ef3f the flat check printed its worst slack beside the first path
 group's path, which need not be the worst; the slack figures were right.
 

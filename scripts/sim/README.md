@@ -67,20 +67,24 @@ check-reset-x-top check-bist-gate`:
 
 The failing cases were not run again on the final top.
 
-Run on the rebuilt top's final netlist (commits 6f12390 to 9106d6c, with the
-four final sector netlists) by `make -o build/jtf_top/6_final.v -o
-build/jtf_sector/6_final.v check-scan-shift-top check-reset-x-top
-check-bist-gate check-bist-gate-cases`, where the two -o options keep make
-from remaking the netlists:
+Run on the final netlist of the top built from its tree stage (commits
+48bbdd4 to 96552d8, with the four final sector netlists) by `make -o
+build/jtf_top/6_final.v -o build/jtf_sector/6_final.v checks-sim
+check-bist-gate-cases`, where the two -o options keep make from remaking
+the netlists:
 
 | check | netlists | result |
 |---|---|---|
-| scan shift, top | rebuilt top with the final sectors | pass: 40 chains, 564 shift cycles |
-| BIST | rebuilt top with the final sectors | pass: March C- done, 5,120 operations, no fail bit |
-| BIST, stuck-at SRAM cell | rebuilt top with the final sectors | fails as it must: status 000000100000000001 |
-| reset, top | rebuilt top with the final sectors | pass: no control output unknown after reset, 200 core cycles checked |
+| scan shift, top | final top with the final sectors | pass: 40 chains, 564 shift cycles |
+| BIST | final top with the final sectors | pass: March C- done, 5,120 operations, no fail bit |
+| BIST, stuck-at SRAM cell | final top with the final sectors | fails as it must: status 000000100000000001 |
+| reset, top | final top with the final sectors | pass: no control output unknown after reset, 200 core cycles checked |
 
-The scan shift check's failing cases were not run again on the rebuilt top.
+The first run of the scan shift check on this netlist stopped in Icarus
+Verilog, on a net and an instance of one name that the ECO's clock step
+had written (runs/top-clock.rst); the netlist above is the one written
+after the ECO's renaming. `make check-scan-shift-cases` ran in the same
+session, and both bad inputs failed as they must.
 
 | case | bad input | result |
 |---|---|---|
