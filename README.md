@@ -109,7 +109,10 @@ Open (each in signoff/pending with its figures; runs/top-clock.rst):
   extracted result read -0.285 ns. A second ECO round, or useful skew on
   that leaf, is the next step.
 - Cell counts are over the estimates (sector 26,878 against 18,000, top
-  14,468 against 12,000), with the function neither padded nor cut.
+  14,468 against 12,000), with the function neither padded nor cut. The
+  locked cell limits (36,000 a sector, 24,000 at the top) are twice the
+  requirements' estimates, so they misstate them; both counts stay in
+  signoff/pending (sector_cells, top_cells) with their figures.
 - One top mutant survives, and tb/README.rst gives why and the bench's
   other holes.
 - Weaknesses found and not yet acted on: the top's global route reports
