@@ -211,7 +211,15 @@ include scripts/handoff/handoff.mk
 # top's levels check reads its verdict, then the project's own checks, each
 # of them also seen failing on its bad inputs. Every part runs even when an
 # earlier one fails, and the target fails if any did.
-.PHONY: signoff signoff-sector signoff-top signoff-own signoff-own-cases
+#
+# The flow is brought up to date first, one stage at a time. The sign-off
+# runs then go side by side with the own checks that read only the flow's
+# final files (GDS, netlists, databases) and with every bad-input case that
+# does not read a sign-off run; flat timing, the layout targets (which read
+# the sign-off SPEF) and the flat timing cases follow. In the parallel steps
+# make takes the final files as they stand (-o), so that no flow stage and no
+# stage's content check runs twice at once.
+.PHONY: signoff signoff-sector signoff-top signoff-levels signoff-own signoff-own-cases
 signoff-sector: $(SECTOR_B)/6_final.gds
 	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_CORES)
 
@@ -221,11 +229,30 @@ signoff-top: $(TOP_BUILD)/6_final.gds
 signoff-own: check-floorplan checks-sim check-phys
 signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases
 
-signoff:
+SIGNOFF_JOBS ?= 6
+SIGNOFF_BUILT := $(SECTOR_B)/3_place.odb $(SECTOR_B)/6_final.gds $(SECTOR_B)/6_final.v \
+  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v
+SIGNOFF_HOLD := $(addprefix -o ,$(SIGNOFF_BUILT))
+SIGNOFF_BESIDE := signoff-levels check-floorplan checks-sim check-tm2-spacing check-antenna-strict \
+  check-floorplan-cases checks-sim-cases check-layout-targets-cases check-tm2-spacing-cases \
+  check-antenna-strict-cases
+SIGNOFF_AFTER := check-flat-timing check-layout-targets check-flat-timing-cases
+
+signoff-levels:
 	@status=0; \
-	  for part in signoff-sector signoff-top signoff-own signoff-own-cases; do \
-	    $(MAKE) --no-print-directory $$part || { echo "$$part FAILED"; status=1; }; \
+	  for part in signoff-sector signoff-top; do \
+	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$part || { echo "$$part FAILED"; status=1; }; \
 	  done; \
+	  exit $$status
+
+signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_BUILT) || { echo "the flow FAILED"; exit 1; }
+	@status=0; \
+	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) -O $(SIGNOFF_HOLD) $(SIGNOFF_BESIDE) \
+	    || { echo "sign-off or an own check FAILED (make's Error lines name it)"; status=1; }; \
+	  $(MAKE) --no-print-directory -k $(SIGNOFF_HOLD) $(SIGNOFF_AFTER) \
+	    || { echo "an own check on the sign-off runs FAILED (make's Error lines name it)"; status=1; }; \
+	  if [ $$status = 0 ]; then echo "SIGNOFF AND OWN CHECKS PASS"; fi; \
 	  exit $$status
 
 # continuous integration: function checks with coverage at both levels, the sector through
