@@ -182,6 +182,18 @@ session 13 to 15 s (twelve). With the flow times above, a `make signoff`
 from a clean checkout runs eight to nine hours, once it builds the
 sector's views (first hazard below).
 
+From commit 0490db1, `make signoff` brings the flow up to date first and
+then runs the two sign-off runs (sector, then top) side by side with the
+own checks that read only final files (the strict antenna deck, the
+gate-level simulations, the floorplan and TopMetal2 checks) and with every
+bad-input case that reads no sign-off run. Flat timing, the layout targets
+and the flat timing cases follow, since they read the sign-off netlists and
+SPEF. By the times above, the part after the flow falls from about 2 h 20
+min in series to the two sign-off runs plus about 15 minutes. The change
+was tried on cheap targets only (a passing pair, and a missing GDS that
+fails both steps while the other target still runs); its first full use is
+the closing run.
+
 The top's route stage
 ---------------------
 

@@ -120,7 +120,9 @@ Open (signoff/pending holds each miss with its figure):
 ## Own checks
 
 The checks of the requirements' targets that `signoff` does not measure run
-from `make signoff` after the sign-off runs. Each reads final data only, fails
+from `make signoff`: those that read only the flow's final files run beside
+the two sign-off runs, and flat timing and the layout targets, which read
+the sign-off netlists and SPEF, after them. Each reads final data only, fails
 when an input is missing, and has a `-cases` target that must see it fail on
 a bad input kept in tests/cases/. The figures below come from the final
 databases and netlists of build/jtf_sector (commit df61314) and of
@@ -164,7 +166,7 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | `make sector-abstract` | the sector's LEF and a Liberty for each corner, a session each, from the final database once it exists |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-gds` | top stages under build/jtf_top, through the merged GDS |
 | `make top-views` | the top's abstract LEF and a Liberty model for each corner, a session each, from the final database |
-| `make signoff` | `signoff run` in full at the sector and then the top, and the own checks with their failing cases |
+| `make signoff` | the flow of both levels brought up to date, then `signoff run` in full at the sector and then the top beside the own checks and failing cases that read only final files, then flat timing, the layout targets and the flat timing cases on the sign-off runs; `SIGNOFF_CORES` (8) and `SIGNOFF_JOBS` (6) set its parallelism |
 | `make handoff` | the hand-off views of both levels, the scan shift and March C- logs and a manifest, from the final databases and sign-off runs, into build/handoff |
 | `make readme-picture` | the README's picture from the top's final DEF |
 | `make fill-timing` | both levels extracted with the kit's fill and timed against the extraction without it |
