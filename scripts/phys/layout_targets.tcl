@@ -121,6 +121,32 @@ if {$physical} {
     pass $line
   }
 
+  # placed standard cells, the figure that the README sets against the
+  # requirements' estimated counts: every standard cell but fill and decap,
+  # diodes and spares included; the sectors and SRAMs are blocks
+  set counts [dict create cells 0 diodes 0 spares 0 fill 0 decap 0 blocks 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict incr counts blocks
+    } elseif {[is_fill $master]} {
+      dict incr counts fill
+    } elseif {[is_decap $master]} {
+      dict incr counts decap
+    } else {
+      dict incr counts cells
+      if {[is_antenna $master]} {
+        dict incr counts diodes
+      }
+      if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+      }
+    }
+  }
+  report [format "%s placed standard cells %d (%d diodes, %d spare cells and ties); not counted: %d fill, %d decap, %d blocks" \
+    $level [dict get $counts cells] [dict get $counts diodes] [dict get $counts spares] \
+    [dict get $counts fill] [dict get $counts decap] [dict get $counts blocks]]
+
   # spare gates: tied off, their share, and the reach from every flop
   set spares {}
   set tie_nets {}
