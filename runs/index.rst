@@ -332,3 +332,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - 29 files, 482 MB
+   * - closing run resumed: top route stage, ECO and GDS (run-times, top-closure)
+     - flow inputs of 8f65e27, checkout at 8c507b4
+     - top merged GDS; the full make signoff not yet run
+     - top +0.159 extracted after the route
+     - 0
+     - top +0.052 fast, +0.218 slow (extracted)
+     - 0
+     - 0 router markers, 0 antenna violations after the ECO
+     - route stage 4 h 42 min
+   * - top sign-off of the closing build, checks slack, clocks, electrical, parasitics and corners, and flat timing on it (top-closure)
+     - b5b2506
+     - sign-off, part
+     - +0.15875 sign-off; +0.159 flat
+     - 0
+     - +0.085485 sign-off; +0.043 flat
+     - n/a
+     - not run
+     - slack fails only on the stale pending row, which went out

@@ -633,3 +633,51 @@ top's global route repeated the trial build's figures exactly (setup
 The run was stopped two minutes into the top's route stage, whose mark
 (stamps/route.running) makes the next `make signoff` run that stage again
 from the saved global route.
+
+The next session brought the checkout to commit 8c507b4, which changes no
+input of either level's flow, and ran `make build/jtf_top/6_final.gds`
+there with nothing else on the machine. make found the route stage's mark,
+ran that stage again from the saved global route and went on to the GDS,
+reusing every sector stage and every earlier top stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - wall time
+   * - top route stage: decap and the first detailed route (0 violations after 42 passes)
+     - 12
+     - 2 h 19 min (11:28 to 13:47)
+   * - top route stage: antenna round 0 (117 gates, diodes, detailed route again)
+     - 12
+     - 2 h 08 min (13:47 to 15:55)
+   * - top route stage: antenna round 1 (13 gates)
+     - 12
+     - 15 min (15:55 to 16:10)
+   * - top fill and extraction
+     - 4
+     - 31 s
+   * - top ECO (17 cells, 19 nets, one antenna round)
+     - 12
+     - 14 min 28 s
+   * - top GDS with the kit's fill
+     - 1
+     - 8 min 39 s
+
+The route stage took 4 h 42 min, against 2 h 50 min in build jtf_top. Its
+time went to passes that ran on one thread: the antenna round 0's fifth
+and sixth passes took about 45 and 25 minutes at one CPU while 80 markers
+fell to 77. The router's marker report after round 0's fifth pass, read
+while the stage ran (round 1 later wrote over it), held Metal2 and Metal3
+shorts and spacing markers, most of them within (1,599 to 1,617, 276 to
+296) um and the rest along the south strip. Around that spot, from 1,560
+to 1,660 um in x and 240 to 300 um in y, buffers and diodes fill 31 to
+114% of the area of the 20 um windows that hold cells, and 95% or more in
+four of them (cells counted by their lower-left corner, so a window can
+pass 100%), by a count over this run's 5_1_groute.odb; the
+spot is where the south strip meets the channel between the two south
+sectors. Where build jtf_top's
+one-thread passes stood was not read. Both antenna rounds of the stage ran, so the 30%
+margin (45f0074) did not close the rule in one round here; the stage left
+one net over the limit, which the ECO's antenna round cleared.

@@ -179,3 +179,58 @@ sector's views from its final database, and built the top through its
 global route with exactly the trial's figures (runs/run-times.rst, The
 closing run). It was stopped in the top's route stage, so that the trial,
 two hours ahead on the same scripts and inputs, had the machine to itself.
+
+In the next session the checkout was brought to 8c507b4, which changes no
+flow input of either level, and `make build/jtf_top/6_final.gds` resumed
+the top at its route stage and ran through the ECO and the GDS with
+nothing else on the machine (times in runs/run-times.rst). The first
+detailed route repeated the trial's passes exactly (30,674 markers at the
+first pass, 0 after 42), and both antenna rounds ran (117 gates, then
+13), leaving one net over the limit. The ECO stage then found no setup or
+hold miss, balanced the port registers' leaves (17 buffers), routed 19
+nets again, and cleared the last antenna net in one round: 0 router
+markers and 0 antenna violations.
+
+.. list-table:: The lane select and the worst paths, before and after the closure
+   :header-rows: 1
+
+   * - figure
+     - build jtf_top (96552d8)
+     - closing build
+   * - global route, worst setup (estimate)
+     - -0.076 ns
+     - +0.208 ns (lanes[0].u_select.half_rank_q[0])
+   * - extraction after the route (the flow's, at each corner's RC), setup slow
+     - -0.563 ns
+     - +0.159 ns (here_q[53] to lanes[3].u_select.span_q[31])
+   * - extraction after the route, hold fast and slow
+     - not recorded here
+     - +0.052 ns and +0.218 ns
+   * - sign-off, setup (worst over modes and corners)
+     - -0.28455 ns (full run)
+     - +0.15875 ns (checks slack, clocks, electrical, parasitics, corners)
+   * - sign-off, hold
+     - +0.0333 ns (full run)
+     - +0.085485 ns (same run)
+   * - flat timing over both levels, setup and hold
+     - -0.285 ns, +0.040 ns
+     - +0.159 ns, +0.043 ns; port-register skew 0.149 to 0.272 ns
+
+The worst estimate at global route (+0.208 ns) lies 0.049 ns above the
+worst extracted slack (+0.159 ns), within the 50 ps aimed at; the two are
+on different endpoints of the same lane select. The extracted worst path
+keeps 0.059 ns over the 0.10 ns that the fill bound asks of the top.
+
+The sign-off figures above come from `signoff run signoff/jtf_top.toml
+--only slack,clocks,electrical,parasitics,corners -j 8` with an output
+folder of its own, on the closing build at b5b2506. clocks (33 of 33),
+electrical (28 of 28), parasitics and corners passed. slack passed 60 of
+61 items; the one that failed was the pending row jtf_top:slack, since
+nothing failed under it, so the row went out of signoff/pending. Flat
+timing is `make check-flat-timing` on that run's netlist and SPEF with
+the sector's sign-off run of the closing build; it passes in func, shift
+and bist at both corners, so the row flat_timing went out too.
+
+Not yet run on the closing build: the full `make signoff` (both levels'
+whole sign-off, the own checks and their cases), the top's views, the
+hand-off and the release runs.

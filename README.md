@@ -20,20 +20,20 @@ strips and channels, and the five TopMetal2 supply taps of each rail
 
 ## Status
 
-The design is not signed off. jtf_sector passes sign-off (SIGNOFF PASS, 28
-checks, commit 48bbdd4). The last full sign-off of jtf_top, at commit
-96552d8, is SIGNOFF OPEN: 29 checks pass and setup misses by 0.285 ns on
-one endpoint of the cluster finder's lane select. The causes of that miss
-were read again and fixed where they arise (runs/top-closure.rst), and a
-trial build of the top with the fixes (jtf_top_c9, commit 8f65e27) reaches
-global route with setup at +0.208 ns on estimates fitted to extraction,
-no overflow and no GRT-0114 message. The closing run, `make signoff` from an
-empty build folder in a clean checkout, was started at commit 8f65e27. It
-rebuilt the sector byte for byte and signed it off again (SIGNOFF PASS, 29
-checks, the die-area goal included), repeated the trial's global route of
-the top exactly, and stands in the top's route stage, from which the next
-`make signoff` resumes (runs/run-times.rst). Its result is the one that
-will count. The figures below come from the runs named in each row.
+The design is not signed off yet: the closing run's full `make signoff`
+has not run. The closing run is `make signoff` from an empty build folder
+in a clean checkout, started at commit 8f65e27 and resumed from its saved
+stages at 8c507b4, which changes no flow input. It rebuilt the sector
+byte for byte and signed it off (SIGNOFF PASS, 29 checks, the die-area goal
+included), and it has now built the top through its route, ECO and merged
+GDS (runs/top-closure.rst, section Closing run). On that build, `signoff
+run signoff/jtf_top.toml --only slack,clocks,electrical,parasitics,corners`
+reads setup +0.159 ns and hold +0.085 ns, where the last full sign-off of
+the top (96552d8) missed setup by 0.285 ns on the cluster finder's lane
+select. Flat timing over both levels passes on that run. signoff/pending is
+empty. The rest of `make signoff` on this build (both levels' whole
+sign-off and the own checks), the hand-off views and release 1.0 have not
+run. Rows below name the run that gave each figure.
 
 ## Targets and measured results
 
@@ -62,19 +62,19 @@ with 5% derate and 3% setup uncertainty, hold at the fast corner.
 | sector slack, every mode at both corners | at least 0 | setup +0.511 ns, hold +0.043 ns; with the kit's fill extracted +0.389 ns and +0.049 ns | sign-off at 48bbdd4, runs/fill-timing.rst |
 | sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS passes, 0 antenna violations | sign-off at 48bbdd4 |
 | sector static IR drop | at most 0.3% | 0.070% at 32.0 mW | sign-off at 48bbdd4 |
-| top slack, every mode at three corners | at least 0 | setup -0.285 ns on 1 endpoint (here_q[53] to lanes[3].u_select.span_q[9]), -0.353 ns with the fill extracted; hold met in every mode and corner (+0.033 ns, +0.049 ns with fill) | sign-off at 96552d8, runs/fill-timing.rst |
+| top slack, every mode at three corners | at least 0 | closing build: setup +0.159 ns (here_q[53] to lanes[3].u_select.span_q[31]), hold +0.085 ns; 96552d8: setup -0.285 ns, -0.353 ns with the fill extracted | closing build, `signoff run --only slack,clocks,electrical,parasitics,corners` at b5b2506 (runs/top-closure.rst); 96552d8 full sign-off and runs/fill-timing.rst |
 | top clock tree | port registers within 0.5 ns of their mean, clock slew at most 150 ps | passes (33 of 33 items) | sign-off at 96552d8 |
 | skew inside a clock group | at most 150 ps | sector 136 ps; top's south tap at the tree stage: cluster finder 0.310 ns extracted at 96552d8, 0.135 ns in jtf_top_c9 | sector: final database of build jtf_sector at df61314 (runs/sector-route.rst); top: build jtf_top at 96552d8 and trial jtf_top_c9 at 8f65e27 (runs/top-closure.rst) |
-| top flat timing over both levels | at least 0, port-register skew at most 300 ps | fails on setup only (-0.285 ns); skew 159 to 281 ps; hold +0.040 ns fast | check-flat-timing on the sign-off runs at 48bbdd4 and 96552d8 (runs/top-clock.rst) |
+| top flat timing over both levels | at least 0, port-register skew at most 300 ps | closing build: passes in every mode and corner, setup +0.159 ns, hold +0.043 ns fast, skew 149 to 272 ps | check-flat-timing on the closing build's sector sign-off and the top's `--only` run above (runs/top-closure.rst) |
 | top DRC, LVS, antennas | clean, no waiver | DRC passes with its density rules, LVS passes, antennas pass; stricter deck: one net at 200.06, none over 220 | sign-off at 96552d8, runs/top-antenna-strict.rst |
 | top static IR drop | at most 1.3% | VDD 1.08%, VSS 0.71% (170.8 mW) | sign-off at 96552d8 |
 | top global route | 0 overflow, no wrapped capacity | jtf_top_c9: 0 before and after repair, no GRT-0114 (96552d8: 0 with 288 GRT-0114 messages) | trial jtf_top_c9 and the closing run at 8f65e27 (runs/top-closure.rst) |
-| top WNS at global route | at least 0 | jtf_top_c9: +0.208 ns on estimates fitted to extraction; hold +0.201 ns slow, +0.102 ns fast | trial jtf_top_c9 and the closing run at 8f65e27, identical (runs/top-closure.rst) |
+| top WNS at global route | at least 0 | +0.208 ns on estimates fitted to extraction (0.049 ns above the extracted worst); hold +0.201 ns slow, +0.102 ns fast | trial jtf_top_c9 and the closing run, identical (runs/top-closure.rst) |
 | global-route estimate against extraction | within about 50 ps | 20 worst paths: mean +0.820 ns before the fit, +0.008 ns after, largest 0.189 ns | build jtf_top at 96552d8 (runs/top-estimates.rst) |
 | scan chains | at most 500 flops | sector 8 of at most 368; top 40 chains of at most 436 | layout targets check on the final databases of jtf_sector (df61314) and jtf_top (96552d8) |
 | spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.7%), 133.7 um; top 350 (1.57%), 132.1 um | layout targets check on the final databases of jtf_sector (df61314) and jtf_top (96552d8) |
 | decap | at least half of the free sites | sector 70.3%, top 77.7% | layout targets check on the final databases of jtf_sector (df61314) and jtf_top (96552d8) |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks at 48bbdd4, 29 in the closing run); jtf_top: SIGNOFF OPEN, slack open | sector at 48bbdd4 and again in the closing run at 8f65e27; top at 96552d8 (runs/top-clock.rst, runs/top-closure.rst) |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector: SIGNOFF PASS (28 checks at 48bbdd4, 29 in the closing run); jtf_top: last full run SIGNOFF OPEN (96552d8, slack only); the closing build's full run has not been made | sector at 48bbdd4 and again in the closing run at 8f65e27; top at 96552d8 (runs/top-clock.rst, runs/top-closure.rst) |
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size (NBINS = 32), frozen at commit def26c1
@@ -84,7 +84,8 @@ constraints of both levels for func, shift and bist, a flow that takes both
 levels from synthesis to a routed database, a merged GDS and timing views,
 the sector's sign-off (at 48bbdd4, and again from an empty build folder in
 the closing run at 8f65e27), and every sign-off check of the top but slack
-(96552d8). The global route of the top has true capacities (no GRT-0114)
+(96552d8), and slack, clocks, electrical, parasitics, corners and flat
+timing on the closing build. The global route of the top has true capacities (no GRT-0114)
 and estimates fitted to extraction, and the south tap's units lie within
 0.135 ns at the tree stage (trial jtf_top_c9 at 8f65e27,
 runs/top-closure.rst). The project's own checks are written and each fails
@@ -93,27 +94,25 @@ on its bad input. `make handoff` writes the hand-off views of both levels
 cells limits are ceilings against a runaway synthesis, and the
 requirements' cell counts are estimates.
 
-Open (signoff/pending holds each miss with its figure):
+Open (signoff/pending is empty: nothing is known to miss):
 
-- Setup at the top (jtf_top:slack, flat_timing). The last full sign-off
-  misses by 0.285 ns on the lane select. At nominal delay the two clock
-  pins are 0.056 ns apart; the rest of the apparent 0.44 ns is the 5%
-  derate on ten stages of tree below the south tap's root. The data path
-  of weak gates was left unrepaired because global route read it 0.82 ns
-  better than extraction. The fitted estimates, the leaf balance and true
-  route capacities are in the trial, and the closing run must show the
-  result, with 0.10 ns of setup kept at the top for the fill.
-- The fixed top has not yet been routed to the end, extracted or signed
-  off. The trial's route stage stood in its antenna round at 80
-  violations when the session ended, and the closing run is stopped in
-  the top's route stage (runs/top-closure.rst, runs/run-times.rst), so
-  release 1.0 and its `--release` runs have not been made.
+- The closing build's full `make signoff` (both levels' whole sign-off,
+  including DRC, LVS, antennas and IR drop on the new top GDS, and the own
+  checks with their cases), the top's views, `make handoff` and release
+  1.0 with its `--release` runs. The top's slack, clocks, electrical,
+  parasitics and corners checks and flat timing pass on that build
+  (runs/top-closure.rst). With the kit's fill extracted, the previous
+  bound (up to 0.07 ns of setup at the top) leaves the lane select's
+  +0.159 ns positive; the bound on the closing build itself is being
+  measured (runs/fill-timing.rst gives the method).
 - The cell counts are over the requirements' estimates, with the function
   neither padded nor cut. The flow's synthesis at NBINS = 24 would count
   20,958 a sector (runs/nbins-flow-synthesis.rst).
 - One top mutant survives (tb/README.rst).
-- Weaknesses: the route stage takes about three hours, most of it in the
-  detailed router's first pass and its antenna round (runs/run-times.rst);
+- Weaknesses: the top's route stage took 4 h 42 min in the closing run,
+  most of it in passes of the detailed router that run on one thread at a
+  crowded spot where the south strip meets the channel between the south
+  sectors, and it cannot resume inside the stage (runs/run-times.rst);
   timing figures before fill read up to 0.08 ns better at the top and
   0.25 ns better in the sector than with the fill extracted.
 
