@@ -407,3 +407,86 @@ Not checked
   neighbour as more fringe capacitance; no field solver was run against
   them.
 - ``signoff`` was not run on the extractions with fill.
+
+The closing build
+-----------------
+
+`make fill-timing` on the closing run's final databases (sector as build
+jtf_sector; top after its route, ECO and GDS, runs/top-closure.rst,
+section Closing run), run from the closing checkout at b5b2506 with the
+script of b27b8e6. Figures from its fill_timing.txt, slow corner for
+setup and recovery, fast for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - mode
+     - without fill (ns)
+     - with fill (ns)
+     - failing endpoints with fill
+   * - sector
+     - setup
+     - func
+     - +0.511
+     - +0.389
+     - 0
+   * - sector
+     - hold
+     - func, shift
+     - +0.043
+     - +0.049
+     - 0
+   * - top
+     - setup
+     - func, bist
+     - +0.159
+     - +0.131
+     - 0
+   * - top
+     - hold
+     - func, shift
+     - +0.086
+     - +0.077
+     - 0
+   * - flat
+     - setup and recovery
+     - func, bist
+     - +0.159
+     - -0.131
+     - 8
+   * - flat
+     - hold
+     - func, shift
+     - +0.043
+     - +0.043
+     - 0
+
+The top alone keeps its margin: its worst register path loses 0.028 ns,
+and the 0.10 ns asked of it before fill covered that. The flat timing
+does not. Its eight failing endpoints are the recovery checks of
+u_sector1/superlayer[3].u_table.word[24] to word[31] RESET_B, launched by
+u_control.u_core_reset_sync.stage2: +0.397 ns without fill and -0.131 ns
+with it (loss 0.528 ns). The worst register path with fill stays at
++0.131 ns (the lane select). The path with fill, read from
+flat_func_slow_fill.rpt:
+
+- in the top, 3.0 ns from the synchronizer through a mux2 and six buf_8
+  and buf_16 repeaters to u_sector1's reset input;
+- in the sector, place11705 (sg13g2_buf_2) drives 0.429 pF with a 1.36 ns
+  slew and 1.011 ns of delay, and bridge_54 (sg13g2_buf_2) drives
+  0.202 pF in 1.123 ns, ahead of three buf_1 to the table words.
+
+The margin that this record set before (reset recovery across the
+hierarchy at +0.55 ns before fill) was not met: this build has +0.397 ns,
+where build jtf_top at 96552d8 had +0.696 ns. The weak branch is the
+sector's own (the 0.416 ns that the sector loses alone), and the top's
+delivery to u_sector1 is later in this build than in the last.
+
+Not yet done: the fix. Two places are open to it. In the sector, the
+reset branch's buf_2 drivers at 0.43 and 0.20 pF are the cause; a fix
+there changes the sector's views and so reruns the whole top. At the top,
+a repair of the reset branches into the sectors in the ECO stage reruns
+only the ECO and the GDS, but must win back at least 0.15 ns before fill
+on a path whose top part is 3.0 ns of repeaters.
