@@ -94,17 +94,23 @@ on its bad input. `make handoff` writes the hand-off views of both levels
 cells limits are ceilings against a runaway synthesis, and the
 requirements' cell counts are estimates.
 
-Open (signoff/pending is empty: nothing is known to miss):
+Open (signoff/pending is empty; the fill miss below is outside sign-off):
 
 - The closing build's full `make signoff` (both levels' whole sign-off,
   including DRC, LVS, antennas and IR drop on the new top GDS, and the own
   checks with their cases), the top's views, `make handoff` and release
   1.0 with its `--release` runs. The top's slack, clocks, electrical,
   parasitics and corners checks and flat timing pass on that build
-  (runs/top-closure.rst). With the kit's fill extracted, the previous
-  bound (up to 0.07 ns of setup at the top) leaves the lane select's
-  +0.159 ns positive; the bound on the closing build itself is being
-  measured (runs/fill-timing.rst gives the method).
+  (runs/top-closure.rst).
+- Timing with the kit's fill (`make fill-timing` on the closing build,
+  runs/fill-timing.rst, section The closing build): the sector keeps
+  +0.389 ns and the top +0.131 ns, hold stays positive everywhere, but
+  flat recovery from the top's core reset synchronizer to u_sector1's
+  table words falls from +0.397 to -0.131 ns on 8 endpoints. The cause is
+  two sg13g2_buf_2 on the sector's reset branch driving 0.43 and 0.20 pF.
+  This is not a sign-off check (sign-off times the layout without fill),
+  so signoff/pending does not list it, but it misses the requirements'
+  timing after fill and is not fixed.
 - The cell counts are over the requirements' estimates, with the function
   neither padded nor cut. The flow's synthesis at NBINS = 24 would count
   20,958 a sector (runs/nbins-flow-synthesis.rst).
