@@ -62,7 +62,7 @@ with 5% derate and 3% setup uncertainty, hold at the fast corner.
 | sector slack, every mode at both corners | at least 0 | setup +0.511 ns, hold +0.043 ns; with the kit's fill extracted +0.389 ns and +0.049 ns | sign-off at 48bbdd4, runs/fill-timing.rst |
 | sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS passes, 0 antenna violations | sign-off at 48bbdd4 |
 | sector static IR drop | at most 0.3% | 0.070% at 32.0 mW | sign-off at 48bbdd4 |
-| top slack, every mode at three corners | at least 0 | closing build: setup +0.159 ns (here_q[53] to lanes[3].u_select.span_q[31]), hold +0.085 ns; 96552d8: setup -0.285 ns, -0.353 ns with the fill extracted | closing build, `signoff run --only slack,clocks,electrical,parasitics,corners` at b5b2506 (runs/top-closure.rst); 96552d8 full sign-off and runs/fill-timing.rst |
+| top slack, every mode at three corners | at least 0 | closing build: setup +0.159 ns (here_q[53] to lanes[3].u_select.span_q[31]), hold +0.085 ns; with the fill extracted +0.131 ns at the top alone, and -0.131 ns flat on the reset recovery into u_sector1 (open); 96552d8: setup -0.285 ns | closing build, `signoff run --only slack,clocks,electrical,parasitics,corners` at b5b2506 (runs/top-closure.rst) and `make fill-timing` on it (runs/fill-timing.rst); 96552d8 full sign-off |
 | top clock tree | port registers within 0.5 ns of their mean, clock slew at most 150 ps | passes (33 of 33 items) | sign-off at 96552d8 |
 | skew inside a clock group | at most 150 ps | sector 136 ps; top's south tap at the tree stage: cluster finder 0.310 ns extracted at 96552d8, 0.135 ns in jtf_top_c9 | sector: final database of build jtf_sector at df61314 (runs/sector-route.rst); top: build jtf_top at 96552d8 and trial jtf_top_c9 at 8f65e27 (runs/top-closure.rst) |
 | top flat timing over both levels | at least 0, port-register skew at most 300 ps | closing build: passes in every mode and corner, setup +0.159 ns, hold +0.043 ns fast, skew 149 to 272 ps | check-flat-timing on the closing build's sector sign-off and the top's `--only` run above (runs/top-closure.rst) |
