@@ -484,6 +484,15 @@ where build jtf_top at 96552d8 had +0.696 ns. The weak branch is the
 sector's own (the 0.416 ns that the sector loses alone), and the top's
 delivery to u_sector1 is later in this build than in the last.
 
+Where the top's part runs, from the cells' places in the closing build's
+6_final.odb: the synchronizer sits at (154, 287) um in the south-west
+corner, and u_sector1's rst_n pin on that sector's east edge at (3,107,
+2,096) um, since the sectors are one partition placed without mirroring.
+The repeaters stand at (185, 200), (1,157, 200), (1,843, 280), (1,645,
+897) and (2,481, 1,760) um: about 5.2 mm by Manhattan distance, with
+970, 770, 820, 1,700 and 960 um between them. The 1,700 um stage alone
+takes 0.597 ns.
+
 Not yet done: the fix. Two places are open to it. In the sector, the
 reset branch's buf_2 drivers at 0.43 and 0.20 pF are the cause; a fix
 there changes the sector's views and so reruns the whole top. At the top,
