@@ -141,3 +141,13 @@ Not checked
 - The sector's own database was not read, since no marker lies inside a
   sector's outline.
 - Sign-off was not run again, and the ECO's antenna round was not repeated.
+
+The closing build
+-----------------
+
+`make check-antenna-strict` on the closing run's merged top GDS (route,
+ECO and GDS of the resumed closing run, checkout at b5b2506) passed:
+ANTENNA STRICT PASS, 97,296,815 polygons read. Two gate polygons stand
+between the kit's limit and 220, the worst at 200.48 at (1,816.34,
+259.86) um on the Ant.b rules of Metal3 to TopMetal2; none is over 220.
+26 of the 31 rules have no marker.

@@ -66,7 +66,7 @@ with 5% derate and 3% setup uncertainty, hold at the fast corner.
 | top clock tree | port registers within 0.5 ns of their mean, clock slew at most 150 ps | passes (33 of 33 items) | sign-off at 96552d8 |
 | skew inside a clock group | at most 150 ps | sector 136 ps; top's south tap at the tree stage: cluster finder 0.310 ns extracted at 96552d8, 0.135 ns in jtf_top_c9 | sector: final database of build jtf_sector at df61314 (runs/sector-route.rst); top: build jtf_top at 96552d8 and trial jtf_top_c9 at 8f65e27 (runs/top-closure.rst) |
 | top flat timing over both levels | at least 0, port-register skew at most 300 ps | closing build: passes in every mode and corner, setup +0.159 ns, hold +0.043 ns fast, skew 149 to 272 ps | check-flat-timing on the closing build's sector sign-off and the top's `--only` run above (runs/top-closure.rst) |
-| top DRC, LVS, antennas | clean, no waiver | DRC passes with its density rules, LVS passes, antennas pass; stricter deck: one net at 200.06, none over 220 | sign-off at 96552d8, runs/top-antenna-strict.rst |
+| top DRC, LVS, antennas | clean, no waiver | DRC passes with its density rules, LVS passes, antennas pass; stricter deck: one net at 200.06, none over 220; on the closing build's GDS two gates at up to 200.48, none over 220 | sign-off at 96552d8; check-antenna-strict on 96552d8 and on the closing build (runs/top-antenna-strict.rst) |
 | top static IR drop | at most 1.3% | VDD 1.08%, VSS 0.71% (170.8 mW) | sign-off at 96552d8 |
 | top global route | 0 overflow, no wrapped capacity | jtf_top_c9: 0 before and after repair, no GRT-0114 (96552d8: 0 with 288 GRT-0114 messages) | trial jtf_top_c9 and the closing run at 8f65e27 (runs/top-closure.rst) |
 | top WNS at global route | at least 0 | +0.208 ns on estimates fitted to extraction (0.049 ns above the extracted worst); hold +0.201 ns slow, +0.102 ns fast | trial jtf_top_c9 and the closing run, identical (runs/top-closure.rst) |
