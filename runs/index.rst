@@ -350,3 +350,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - not run
      - slack fails only on the stale pending row, which went out
+   * - fill timing on the closing build (fill-timing, section The closing build)
+     - b5b2506, script of b27b8e6
+     - both levels and flat, extracted with the kit's fill
+     - top +0.131 with fill; flat -0.131 with fill (reset recovery into u_sector1)
+     - flat, 8 endpoints with fill
+     - no worse than -0.009; positive everywhere
+     - n/a
+     - n/a
+     - the flat miss is open; cause: sg13g2_buf_2 on the sector's reset branch at 0.43 and 0.20 pF
+   * - strict antenna deck on the closing build's top GDS (top-antenna-strict)
+     - b5b2506
+     - merged top GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ANTENNA STRICT PASS, worst 200.48, none over 220
+     - 97,296,815 polygons

@@ -133,7 +133,9 @@ a bad input kept in tests/cases/. The figures below come from the final
 databases and netlists of build/jtf_sector (commit df61314) and of
 build/jtf_top built from its tree stage (commits 48bbdd4 to 96552d8), and
 flat timing from the sign-off runs of both levels at commits 48bbdd4 and
-96552d8; runs/top-clock.rst gives the output. The simulation checks ran as
+96552d8 (runs/top-clock.rst), unless a row names the closing build. The
+closing build's scan shift, BIST, four-state reset, layout targets and
+TopMetal2 checks have not run yet; they run in its `make signoff`. The simulation checks ran as
 `make -o build/jtf_top/6_final.v -o build/jtf_sector/6_final.v ...`, so
 that make took the netlists as they stood.
 
@@ -142,11 +144,11 @@ that make took the netlists as they stood.
 | scan shift through every chain, gate level | `make check-scan-shift` | passes on the final sector netlist (8 chains, 2,943 flops, 496 shift cycles) and on the final top netlist with four final sector netlists (40 chains, 564 shift cycles); both bad cases fail |
 | March C- from the TAP, gate level, and a stuck-at SRAM | `make check-bist-gate` | passes on the final top netlist with the final sector netlists (5,120 operations, no fail bit); the stuck cell sets fail bit 11 alone |
 | four-state reset, no unknown control output | `make check-reset-x` | passes on the final sector netlist and on the final top netlist (200 core cycles) |
-| flat timing over both levels, every mode and corner | `make check-flat-timing` | fails on setup only, at the slow corner in func and bist: -0.285 ns (the lane select); skew from the top's port registers (3.748 to 4.063 ns at slow) to each sector's registers 159 to 281 ps; hold met in every mode (+0.084 ns slow, +0.040 ns fast); shift passes |
+| flat timing over both levels, every mode and corner | `make check-flat-timing` | closing build (the sector's sign-off run and the top's `--only` sign-off run at b5b2506): passes in every mode and corner, setup +0.159 ns (the lane select), hold +0.104 ns slow and +0.043 ns fast, port-register skew to each sector 149 to 272 ps (runs/top-closure.rst). At 96552d8 it failed on setup only (-0.285 ns) |
 | utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner, on the final databases (top: 350 spares, 1.57% of 22,241 instances, reach 132.1 um, decap 77.7%, 40 chains of at most 436 flops) |
 | TopMetal2 spacing | `make check-tm2-spacing` | passes on the merged top GDS (71 TopMetal2 polygons, 20 um straps, 0 places too close) |
-| stricter antenna deck on the merged top GDS, ratio up to 220 | `make check-antenna-strict` | one net at 200.06 on the GDS signed off at 96552d8, none over 220 (probe run, runs/top-antenna-strict.rst); the bad case fails |
-| timing with the kit's fill extracted | `make fill-timing` | sector setup +0.389 ns, top -0.353 ns on 3 endpoints, hold +0.049 ns at both levels (runs/fill-timing.rst) |
+| stricter antenna deck on the merged top GDS, ratio up to 220 | `make check-antenna-strict` | passes on the closing build's GDS at b5b2506: two gates at up to 200.48, none over 220; one net at 200.06 on the GDS signed off at 96552d8 (runs/top-antenna-strict.rst); the bad case fails |
+| timing with the kit's fill extracted | `make fill-timing` | closing build at b5b2506: sector setup +0.389 ns, top +0.131 ns, hold no worse than -0.009 ns and positive everywhere, but flat reset recovery into u_sector1 -0.131 ns on 8 endpoints (open). At 96552d8: top -0.353 ns (runs/fill-timing.rst) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes in CI |
 
 `make fill-timing` runs on its own (about half an hour), outside `make
