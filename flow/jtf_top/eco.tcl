@@ -44,7 +44,9 @@ set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 source $::env(FLOW_DIR)/eco_clock.tcl
 set clock_early [eco_port_leaves_early]
-if {$worst_setup < 0 || $worst_hold < 0 || $clock_early} {
+source $::env(FLOW_DIR)/eco_reset.tcl
+set reset_short [eco_reset_pins_short]
+if {$worst_setup < 0 || $worst_hold < 0 || $clock_early || [llength $reset_short]} {
   # Only the plain fill goes: the kit's decap cells are spacers too, and
   # remove_fillers would take all of them with it.
   set fill_removed 0
@@ -62,6 +64,11 @@ if {$worst_setup < 0 || $worst_hold < 0 || $clock_early} {
   # the clock step first, so that the repairs see the new clock arrivals
   lassign [eco_balance_port_leaves] clock_added clock_line
   puts $report $clock_line
+  # the reset chains into the sectors, before the repairs (eco_reset.tcl)
+  lassign [eco_reset_size_chains $reset_short] reset_sized reset_lines
+  foreach line $reset_lines {
+    puts $report $line
+  }
   # Buffers are not removed, as in the sector's ECO: the merged net would
   # need an estimate from global routes, which a routed database loaded
   # here has only in part (RSZ-0074 on the first buffer tried).

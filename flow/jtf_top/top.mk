@@ -153,7 +153,7 @@ $(eval $(call top_extract,6_1_fill))
 
 # The DEF and the netlist are written after the final database, in the same
 # session.
-$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/clock_balance.tcl,6_final.odb 6_final.def 6_final.v,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco,eco.tcl,$(TOP_BUILD)/6_1_fill.odb $(TOP_BUILD)/6_1_fill.spef $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/eco_reset.tcl $(TOP_FLOW)/clock_balance.tcl,6_final.odb 6_final.def 6_final.v,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_extract,6_final))
 
 # top GDS, and the merged GDS with the sectors' layout and the kit's fill
