@@ -78,28 +78,40 @@ if {$worst_setup < 0 || $worst_hold < 0 || $clock_early || [llength $reset_short
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin
   # Decap beside each new or changed cell makes room for the legaliser, which
-  # then moves only those cells.
+  # then moves only those cells. The reset chain's cells grow by 5 to 6 um
+  # in the channels between the sectors, where repeaters fill every site
+  # within 30 um (the first run of the reset step stopped at DPL-0036 on
+  # wire6492): decap goes up to 60 um and three rows from them, so that the
+  # legaliser finds a gap nearby.
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
   set changed {}
   set changed_names [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock] || [string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
     if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getMaster] [$inst getLocation]]} {
-      lappend changed [$inst getBBox]
+      # room cleared on each side of such a cell (um, rows)
+      if {[dict exists $eco_reset_cells $name]} {
+        set reach_x [ord::microns_to_dbu 60.0]
+        set reach_y [expr {3 * $row_height}]
+      } else {
+        set reach_x [ord::microns_to_dbu 6.0]
+        set reach_y $row_height
+      }
+      set box [$inst getBBox]
+      lappend changed [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
       dict set changed_names $name 1
     }
   }
-  set row_box [[lindex [$block getRows] 0] getBBox]
-  set reach_y [expr {[$row_box yMax] - [$row_box yMin]}]
-  # room cleared on each side of such a cell (um)
-  set reach_x [ord::microns_to_dbu 6.0]
   set decap_removed 0
   foreach decap [$block getInsts] {
     if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} continue
     set other [$decap getBBox]
     foreach box $changed {
-      if {[$other xMax] > [$box xMin] - $reach_x && [$other xMin] < [$box xMax] + $reach_x && \
-          [$other yMax] > [$box yMin] - $reach_y && [$other yMin] < [$box yMax] + $reach_y} {
+      lassign $box x0 y0 x1 y1
+      if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
         odb::dbInst_destroy $decap
         incr decap_removed
         break

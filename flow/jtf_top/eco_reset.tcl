@@ -64,7 +64,10 @@ proc eco_reset_driver {pin} {
   return ""
 }
 
-# Sizes the chains and returns the report lines.
+# the cells that the step sized, for the ECO's decap clearing
+set eco_reset_cells [dict create]
+
+# Sizes the chains and returns the count and the report lines.
 proc eco_reset_size_chains {short} {
   set lines {}
   set sized [dict create]
@@ -106,5 +109,6 @@ proc eco_reset_size_chains {short} {
     set pin_name [lindex $entry 0]
     lappend lines [format "reset: %s after sizing %.3f ns (estimates on the resized cells' nets)" $pin_name [get_property [get_pins $pin_name] slack_max]]
   }
+  set ::eco_reset_cells $sized
   return [list [dict size $sized] $lines]
 }
