@@ -230,8 +230,10 @@ signoff-own: check-floorplan checks-sim check-phys
 signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases
 
 SIGNOFF_JOBS ?= 6
+# The top's final extraction and views are built too: sign-off does not read
+# them, but the hand-off does, and a changed ECO must not leave them stale.
 SIGNOFF_BUILT := $(SECTOR_B)/3_place.odb $(SECTOR_B)/6_final.gds $(SECTOR_B)/6_final.v \
-  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v
+  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)
 SIGNOFF_HOLD := $(addprefix -o ,$(SIGNOFF_BUILT))
 SIGNOFF_BESIDE := signoff-levels check-floorplan checks-sim check-tm2-spacing check-antenna-strict \
   check-floorplan-cases checks-sim-cases check-layout-targets-cases check-tm2-spacing-cases \
