@@ -499,3 +499,99 @@ there changes the sector's views and so reruns the whole top. At the top,
 a repair of the reset branches into the sectors in the ECO stage reruns
 only the ECO and the GDS, but must win back at least 0.15 ns before fill
 on a path whose top part is 3.0 ns of repeaters.
+
+The reset chain's repair
+------------------------
+
+The fix went into the top's ECO stage (flow/jtf_top/eco_reset.tcl, commits
+8ff147a and 2957ff4), since the sector's branch is the sector's own and a
+change there reruns the whole top.
+
+Why the top left the chain weak: the top times u_sector1/rst_n against the
+sector's Liberty view, and on the closing build's extraction that view
+reads the pin at +0.774 ns (u_sector2/rst_n +0.985 ns) where the flat
+timing of the same wires reads the table words behind it at +0.397 ns
+(+0.628 ns). The view is 0.36 to 0.38 ns optimistic on this pin, so the
+top's repair saw no reason to strengthen a chain of sg13g2_buf_4 and buf_8
+repeaters at 0.25 to 0.55 ns a stage.
+
+The step: each sector whose rst_n reads under 1.1 ns in the top's own view
+(the view's 0.38 ns, the fill's 0.53 ns on this path and 0.19 ns kept) gets
+every buffer from that pin back to the first cell that is not a buffer
+sized to sg13g2_buf_16, and that cell (the test-mode mux after the
+synchronizer) to its strongest drive. Places and wires stay; the ECO's
+legaliser moves only the resized cells, and their nets are routed again.
+A what-if on the closing build's extraction, before the run, put the gain
+at +0.380 ns for u_sector1 and +0.630 ns for u_sector2; upsizing alone was
+chosen over more repeaters, since the wires' own delay is 0.1 to 0.2 ns a
+stage and the cells' 0.25 to 0.37 ns.
+
+First run: the legaliser stopped at DPL-0036 on wire6492, sized in the
+horizontal channel, where repeaters fill every site within 30 um and one
+row (0.48 um of free sites). The ECO's decap clearing, 6 um and one row
+beside each changed cell, had found no decap there; within 60 um and three
+rows there were 82.6 um of decap. The second run (2957ff4) clears decap
+that far from the reset step's cells only; wire6492 moved 48 um and 7 um.
+
+The ECO's report (reports/6_eco.txt):
+
+- reset: u_sector1/rst_n at 0.773 ns, chain: wire6492 and wire6526
+  buf_8 to buf_16, wire2814 buf_16 kept, wire2815, load_slew2816 and
+  fanout2809 buf_8 to buf_16, _22818_ mux2_1 to mux2_2;
+- reset: u_sector2/rst_n at 0.984 ns, chain: wire2808 buf_8 and
+  fanout2807 buf_4 to buf_16, the rest shared with u_sector1's;
+- 25 cells new or changed (8 of them the reset step's, 17 the clock
+  step's port-leaf buffers), 835 decap cells cleared, 31 nets routed
+  again, one antenna round, 0 router markers and 0 antenna violations.
+
+The stage took 15.0 minutes at 12 threads, the merged GDS 8.0 minutes.
+
+.. list-table:: Reset recovery into the sectors, slow corner, func (ns)
+   :header-rows: 1
+
+   * - figure
+     - before (b5b2506)
+     - after (2957ff4)
+   * - top's view, u_sector1/rst_n (flow's extraction)
+     - +0.774
+     - +1.146
+   * - top's view, u_sector2/rst_n
+     - +0.985
+     - +1.589
+   * - arrival at u_sector1/rst_n
+     - 6.909
+     - 6.537
+   * - flat, u_sector1 table words, without fill
+     - +0.397
+     - +0.767
+   * - flat, u_sector1 table words, with fill
+     - -0.131
+     - +0.254
+   * - flat, u_sector2 table words, without and with fill
+     - +0.628, +0.113
+     - +1.253, +0.765
+   * - flat, u_sector0 and u_sector3, with fill
+     - +1.242, +1.456
+     - +1.324, +1.555
+   * - worst flat setup (any endpoint), without and with fill
+     - +0.159, -0.131
+     - +0.158, +0.130
+   * - worst flat hold, fast, without and with fill
+     - +0.043, +0.043
+     - +0.043, +0.042
+
+The flat figures come from `make fill-timing` in the closing checkout at
+2957ff4 (its fill_timing.txt and flat_func_slow_*.tsv), the top's view
+from a session on the ECO's database with the flow's extraction
+(6_final_slow.spef, written again at dfadc24, since `make
+build/jtf_top/6_final.gds` had not rerun the final extraction). With fill,
+every level and mode now meets setup and hold: sector +0.389 and +0.049 ns,
+top +0.130 and +0.077 ns, flat +0.130 and +0.042 ns. The fill takes 0.514
+ns from the reset recovery into u_sector1, and its margin before fill is
+0.767 ns, above the +0.55 ns this record had asked. The worst register path
+loses 0.028 ns to fill against a margin of 0.158 ns.
+
+Still as before: the sector's own reset branch (place11705 and bridge_54,
+sg13g2_buf_2 at 0.43 and 0.20 pF) is unchanged, and the sector's Liberty
+view stays 0.36 to 0.38 ns optimistic on rst_n. doc/integration.rst gives
+integrators that figure.

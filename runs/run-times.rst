@@ -681,3 +681,28 @@ sectors. Where build jtf_top's
 one-thread passes stood was not read. Both antenna rounds of the stage ran, so the 30%
 margin (45f0074) did not close the rule in one round here; the stage left
 one net over the limit, which the ECO's antenna round cleared.
+
+The ECO's reset step (runs/fill-timing.rst, section The reset chain's
+repair) changed eco.tcl, so `make build/jtf_top/6_final.gds` at 2957ff4
+ran the ECO stage again from the saved 6_1_fill.odb and then the GDS,
+reusing everything else. The first try at 8ff147a had stopped after
+2 minutes at a legaliser error. make's stamp did not cover the final
+extraction and the views, which `make build/jtf_top/6_final.spef
+build/jtf_top/views/jtf_top.lef` then wrote; since dfadc24 `make signoff`
+brings them up to date itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - wall time
+   * - top ECO (25 cells, 31 nets, one antenna round)
+     - 12
+     - 15 min 0 s (17:34 to 17:49)
+   * - top GDS with the kit's fill
+     - 1
+     - 8 min 0 s
+   * - top final extraction and views (three corners, a session each)
+     - 4
+     - about 1 min 30 s
