@@ -7,20 +7,24 @@ and mode changes, and for its budgets. Each fault below was shown with a
 failing case and checked against the plan and the kit's files, and the plan
 now carries every fix. Rows R1 to R13 come from the first plan. Rows C1 to
 C7 come from later changes to the architecture, which were worked through in
-the same way. Rows L1 to L7 are faults in the flow and the clock tree that
-the top's layout closure found, each shown by a failing check on a built
-database.
+the same way. Rows L1 to L11 are faults in the flow, the clock tree and
+the timing views that the top's layout closure found, each shown by a
+failing check on a built database.
 
 A fault is rated high when normal operation loses tracks, data or transfers,
 and medium when it fails in a special case or leaves a margin short. The
 last column names the bench run or check that covers the fault and its
-result on the current builds. The sector's final database is signed off
-(SIGNOFF PASS at commit 48bbdd4). The top, built from its tree stage with
-commits 48bbdd4 to 96552d8, ends its full sign-off at 96552d8 in SIGNOFF
-OPEN, with setup missed by 0.285 ns on one endpoint (row L3). In both runs
-the bench check passes the testbench's twelve runs on the RTL, and the
-gatesim check passes them on the synthesized and final netlists. Run records
-are named by their titles.
+result on the closing build: both levels built by `make signoff` in a clean
+checkout from an empty build folder at commit 8f65e27 and brought up to
+date at 8392e00, where only the top's ECO stage and what follows it had
+changed inputs (run records Top closure, section Closing run, and Metal
+fill on the final timing of both levels, section The reset chain's
+repair). `make signoff` at 8392e00 signed off both levels (SIGNOFF PASS
+at jtf_sector and jtf_top) and ran the project's own checks; the
+`--release` runs at that commit are recorded in Top closure too. In every
+sign-off run the bench check passes the testbench's twelve runs on the
+RTL, and the gatesim check passes them on the synthesized and final
+netlists. Run records are named by their titles.
 
 First plan
 ----------
@@ -113,14 +117,14 @@ First plan
        synchronizers. Both ports idle for a cycle around each change of
        A_BIST_EN, and table writes are refused during BIST.
      - Sign-off timing in bist. The sector meets setup and hold in every
-       mode, bist included (+0.511 ns and +0.043 ns over all modes). The top
-       meets hold in every mode and corner and misses setup in bist only on
-       the lane select of row L3, which is no BIST path. Bench run bist
-       passes in the sign-off runs of both levels, and the sector bench
-       checks the idle cycles at the sector's ports. March C- from the TAP
-       passes on the final netlists (5,120 operations, no fail bit), and a
-       planted stuck-at cell sets its own fail bit alone (run record Top
-       rebuilt from its tree stage).
+       mode, bist included (+0.511 ns and +0.043 ns over all modes), and
+       the top too (+0.158 ns and +0.084 ns over all modes and corners, bist
+       +0.158 ns and +0.084 ns). Bench run bist passes in the sign-off runs
+       of both levels, and the sector bench checks the idle cycles at the
+       sector's ports. March C- from the TAP passes on the closing build's
+       final netlists (5,120 operations, no fail bit), and a planted stuck-at
+       cell sets its own fail bit alone (check-bist-gate and its case in
+       `make signoff` at 8392e00).
    * - R8
      - Shifting a 0 into the second stage of the core reset synchronizer
        reset every core_clk flop of the top and the sectors in mid-shift.
@@ -129,11 +133,11 @@ First plan
        under case analysis in shift, with a crossing entry of its own for the
        test modes.
      - Scan shift simulation through every chain with random patterns on the
-       final netlists. It passes on the sector's (8 chains, 2,943 flops, 496
-       shift cycles) and on the top's of commit 96552d8 with the four sector
-       netlists (40 chains, 564 shift cycles), and both of its failing cases
-       fail (run record Top rebuilt from its tree stage). Bench run bypass
-       passes in the sign-off runs.
+       final netlists. It passes on the closing build's sector netlist (8
+       chains, 2,943 flops, 496 shift cycles) and on its top netlist with
+       the four sector netlists (40 chains, 564 shift cycles), and both of
+       its failing cases fail (check-scan-shift and its cases in `make
+       signoff` at 8392e00). Bench run bypass passes in the sign-off runs.
    * - R9
      - The sector's 127 input pins did not fit the 60 um gap between the
        south SRAMs. They needed 51% of both vertical layers at the edge, and
@@ -156,10 +160,10 @@ First plan
      - Top global route with the track use of each channel (run record Top
        congestion and route): 0 overflows, the vertical channel at 81% of
        its Metal2 and 66% of its Metal4 tracks at most, the horizontal
-       channel at 85% of Metal3 and 65% of Metal5. The current top routes
-       with 0 overflows before and after repair and 0 router violations (run
-       record Top rebuilt from its tree stage), though its global route
-       counts room it does not have in places (row L5).
+       channel at 85% of Metal3 and 65% of Metal5. The closing build's top
+       routes with 0 overflows before and after repair, with true
+       capacities (row L5), and sign-off's routing check finds 0 opens, 0
+       shorts and 0 rule violations on its final database (8392e00).
    * - R11
      - The read budget left out the clock gate on A_CLK. Its 0.25 to 0.29 ns
        at the slow corner left about 0.65 ns rather than 1 ns, and alone
@@ -185,10 +189,10 @@ First plan
      - Sign-off ir at the top with the five taps per rail as sources. The
        first routed top dropped 1.554% on VDD beside the vertical channel at
        mid-height, and the new grid brought the same database to 1.09% (run
-       record Top rebuilt with corner RC). At 96552d8 the top drops
-       1.08% on VDD (13.0 mV) and 0.71% on VSS at 170.8 mW, within its 1.3%,
-       and the grid check passes (run record Top rebuilt from its tree
-       stage). Closed.
+       record Top rebuilt with corner RC). The closing build's top drops
+       1.064% on VDD (12.8 mV) and 0.725% on VSS (8.7 mV) at 170.7 mW,
+       within its 1.3%, and the grid check passes (sign-off at 8392e00).
+       Closed.
    * - R13
      - The IR-drop split gave 0.6% to a sector and 1.0% to the top, while a
        sector fed at its TopMetal1 pins drops well under 0.1% and the top
@@ -197,9 +201,9 @@ First plan
      - 1.3% at the top and 0.3% in a sector, 1.6% at the workload's power
        and 2% at 1.25 times it.
      - Sign-off ir at both levels. The sector drops 0.070% on VDD and 0.042%
-       on VSS at 32.0 mW (48bbdd4), and the top 1.08% and 0.71% at 170.8 mW
-       (96552d8), each within its share, 1.15% together on VDD at the
-       workload's power. Closed.
+       on VSS at 32.0 mW, and the top 1.064% and 0.725% at 170.7 mW (both
+       in the sign-off at 8392e00), each within its share, 1.13% together
+       on VDD at the workload's power. Closed.
 
 Later changes
 -------------
@@ -268,10 +272,10 @@ Later changes
        be gated. The few use enables.
      - The floorplan and scan check in CI finds no clock-gate cell in the
        placed sector and fails on a copy with one added. The layout targets
-       check finds 0 clock-gate cells in the final databases of both levels
-       and fails on a bad sector database with one added (run record Top
-       rebuilt from its tree stage). The A_DOUT timing of R11 holds on the
-       final sector (0.882 ns).
+       check finds 0 clock-gate cells in the closing build's final databases
+       of both levels and fails on a bad sector database with one added
+       (check-layout-targets and its cases in `make signoff` at 8392e00).
+       The A_DOUT timing of R11 holds on the final sector (0.882 ns).
    * - C6
      - The top's placement missed setup by 0.70 ns (TNS -12.0 ns) with 46
        failing endpoints, every one in the E14 selection: 27 at cand_data
@@ -307,9 +311,8 @@ Later changes
        throughput stays at one crossing every three cycles.
      - All twelve bench runs at a latency of 17 and 3 cycles a crossing, and
        the mutants, pass in the sign-off runs of both levels. The routed top
-       meets setup on the E12 to E14 paths of this row at sign-off
-       (96552d8). Its one miss is an E14 to E15 lane-select endpoint, whose
-       cause lies in the clock tree (row L3).
+       meets setup on every path at sign-off (8392e00, +0.158 ns), the E12
+       to E15 paths of this row and row L3's lane select included.
 
 Layout closure
 --------------
@@ -336,9 +339,10 @@ Layout closure
        to its end and raises port-register leaves more than 0.05 ns early.
        The ECO raises those more than 0.10 ns before the sectors' mean on
        extracted wires.
-     - Sign-off clocks at 96552d8 passes (33 of 33 items), and flat timing
-       reads 159 to 281 ps between the top's port registers and each
-       sector's (run record Top rebuilt from its tree stage). Closed.
+     - Sign-off clocks passes on the closing build (33 of 33 items at
+       8392e00), and flat timing reads 150 to 272 ps between the top's port
+       registers and each sector's (check-flat-timing in `make signoff` at
+       8392e00). Closed.
    * - L2
      - The tree builder's clusters kept to 60 um where registers stand
        densely, but in the west strip's column its leaves gathered up to
@@ -348,8 +352,9 @@ Layout closure
      - medium
      - Leaves spread over more than 300 um are cut into groups of 150 um
        (20 leaves split with 22 buffers in the current build).
-     - Sign-off clocks at 96552d8 passes, clock slew included (run record
-       Top rebuilt from its tree stage). Closed.
+     - Sign-off clocks passes on the closing build, clock slew included
+       (61.2 ps at most at the typical corner, sign-off at 8392e00).
+       Closed.
    * - L3
      - The south tap's tree spreads its 2,170 registers over about 0.3 ns
        (3.680 to 3.962 ns at the tree stage), and the balance of taps and
@@ -363,11 +368,12 @@ Layout closure
        the 0.44 ns is the SDC's 5% derate on the ten stages below the
        tap's root. The tree stage now balances each tap's leaves to the
        tap's 90% arrival (commit 799dd27).
-     - Sign-off slack at 96552d8: setup -0.285 ns on that one endpoint,
-       hold met in every mode and corner. In the trial build jtf_top_c9
-       the cluster finder's skew at the tree stage is 0.135 ns, every unit
-       of the south tap at most that (run record Top closure). Open, in the
-       pending list, until the closing run's sign-off.
+     - Sign-off slack at 96552d8: setup -0.285 ns on that one endpoint.
+       In the trial build jtf_top_c9 and the closing run, identical at the
+       tree stage, the cluster finder's skew is 0.135 ns, every unit of the
+       south tap at most that (run record Top closure). Sign-off of the
+       closing build at 8392e00: setup +0.158 ns (here_q[53] to
+       lanes[3].u_select.span_q[31]), hold +0.084 ns. Closed.
    * - L4
      - The top's global-route estimates read setup about 0.5 ns better than
        extraction on the lane select (+0.056 ns against -0.477 ns in the
@@ -381,8 +387,10 @@ Layout closure
      - Over the 20 worst extracted paths the estimate read 0.820 ns
        optimistic on average before the fit and 0.008 ns after, with at
        most 0.189 ns on one path (run record Global-route estimates
-       against extraction). The trial's extraction will show the result.
-       Open until then.
+       against extraction). In the closing run the worst estimate at
+       global route (+0.208 ns) lies 0.049 ns above the worst extracted
+       slack after the route (+0.159 ns), within the 50 ps aimed at (run
+       record Top closure, section Closing run). Closed.
    * - L5
      - The top's global route reports GRT-0114 (a capacity of 0 wrapped to
        65,529 tracks) on one column of gcells where the west routing
@@ -415,9 +423,9 @@ Layout closure
        writes (11 nets).
      - Scan shift on the final netlist after the renaming passes (40 chains,
        564 shift cycles), and LVS and gatesim pass at 96552d8 (run record
-       Top rebuilt from its tree stage). The renaming ran on the ECO's
-       database in a session of its own, so the committed ECO has not yet
-       run from end to end in a build. Closed on that database.
+       Top rebuilt from its tree stage). In the closing build the committed
+       ECO ran from end to end and renamed 17 nets, and scan shift, LVS and
+       gatesim pass on its netlist (`make signoff` at 8392e00). Closed.
    * - L7
      - The merged top GDS failed the kit's density rules. The first build
        was under the 35% global minimum on Metal1 to Metal5, with 66 windows
@@ -431,7 +439,61 @@ Layout closure
        (Metal5) at both levels, Metal2 fill with an origin of its own in
        each free polygon, and the top's no-fill marks over the sectors 1 um
        past their outline.
-     - Sign-off drc of the top at 96552d8, density rules included, passes.
-       The sector's sign-off at 48bbdd4 passes with 0 markers, with no
-       density rules at that level (run record Top rebuilt from its tree
-       stage). Closed.
+     - Sign-off drc of the top, density rules included, passes on the
+       closing build's merged GDS (8392e00), as it did at 96552d8. The
+       sector's sign-off passes with 0 markers, with no density rules at
+       that level. Closed.
+   * - L8
+     - With the kit's fill extracted, flat recovery from the core reset's
+       synchronizer to u_sector1's table words fell from +0.397 to
+       -0.131 ns on 8 endpoints (`make fill-timing` at b5b2506). The top
+       timed u_sector1/rst_n against the sector's Liberty view at
+       +0.774 ns, 0.38 ns more than the flat timing of the same wires, so
+       its repair left a chain of buf_4 and buf_8 repeaters over about
+       5 mm, and two sg13g2_buf_2 inside the sector drive 0.43 and 0.20 pF.
+     - medium
+     - The top's ECO sizes the reset chain into each sector whose rst_n
+       reads under 1.1 ns in the top's view: every buffer to buf_16 and the
+       test-mode mux to mux2_2 (commits 8ff147a and 2957ff4). The sector's
+       branch and its view are unchanged; doc/integration.rst gives the
+       view's optimism on rst_n.
+     - `make fill-timing` at 2957ff4: u_sector1's table words +0.767 ns
+       without fill and +0.254 ns with it, u_sector2's +1.253 and
+       +0.765 ns; with fill every level and mode meets setup and hold (run
+       record Metal fill on the final timing of both levels, section The
+       reset chain's repair). Closed; the view's optimism stands as a
+       listed weakness.
+   * - L9
+     - The reset step's first ECO run stopped at DPL-0036: wire6492, sized
+       in the channel between the north and south sectors, found no free
+       site, since repeaters fill every site within 30 um and one row and
+       the ECO cleared decap only within 6 um.
+     - medium
+     - The ECO clears decap within 60 um and three rows of the reset
+       step's cells (commit 2957ff4).
+     - The closing build's ECO: 25 cells legalised, 0 router markers and 0
+       antenna violations (run record Metal fill on the final timing of
+       both levels, section The reset chain's repair). Closed.
+   * - L10
+     - After the ECO changed, `make build/jtf_top/6_final.gds` and `make
+       signoff` left the top's final SPEF and views from the database
+       before it, and the hand-off would have copied them.
+     - medium
+     - `make signoff` brings the top's final extraction and views up to
+       date with the rest of the flow (commit dfadc24).
+     - The closing build's SPEF and views were written from its final
+       database (run record Run times of the flow stages). Closed.
+   * - L11
+     - A DRC of the merged top GDS drawn whole, with no sector taken as a
+       black box, finds filler within 0.42 um of metal along the sectors'
+       edges (M2Fil.c to M5Fil.c, 2,061 markers) and metal1_pin_Offgrid
+       markers inside u_sector1 (16,384). The sectors' own fill reaches
+       their outline, and top wires run beside it. Sign-off takes the
+       signed-off sector as a black box at the top and does not see them.
+     - medium
+     - Not made: keep the sector's fill 0.42 um inside its outline, then
+       write both GDS files and sign both levels off again. The offgrid pin
+       shapes were not looked into.
+     - The first release run of the top at 8392e00, which found no sector
+       verdict (run record Top closure, section Sign-off and release).
+       Open.

@@ -18,20 +18,24 @@ Every figure below names one of these runs:
    * - Run
      - What was run
    * - build
-     - Build jtf_top, the top built from its tree stage, with its final
-       database, extraction and GDS of commit 96552d8 (run record Top rebuilt
-       from its tree stage).
+     - The closing build: both levels built by ``make signoff`` from an
+       empty build folder at commit 8f65e27 and brought up to date at
+       commit 8392e00, with the top's final database, extraction and GDS
+       from its ECO of 2957ff4 (run record Top closure, section Closing
+       run).
    * - top sign-off
-     - ``signoff run signoff/jtf_top.toml`` on that build at commit 96552d8.
-       SIGNOFF OPEN, 29 checks pass, and setup misses on one endpoint by
-       -0.285 ns (section Status).
+     - ``signoff run signoff/jtf_top.toml`` on that build, run by ``make
+       signoff`` at commit 8392e00. SIGNOFF PASS, 30 checks.
    * - sector sign-off
-     - ``signoff run signoff/jtf_sector.toml`` on build jtf_sector at commit
-       48bbdd4. SIGNOFF PASS.
+     - ``signoff run signoff/jtf_sector.toml`` on that build, run by ``make
+       signoff`` at commit 8392e00. SIGNOFF PASS, 29 checks.
+   * - release
+     - ``signoff run signoff/NAME.toml --release`` at both levels on that
+       build at commit 8392e00, release 1.0 (section Status).
    * - hand-off
-     - ``make handoff`` on build jtf_top and build jtf_sector, from a working
-       tree at commit ce5899d. Its LEF and Liberty views are byte for byte
-       those that the flow wrote from the same databases.
+     - ``make handoff`` on that build at commit 8392e00, after ``make
+       signoff``. Its LEF and Liberty views are byte for byte those that the
+       flow wrote from the same databases.
 
 Pins
 ----
@@ -146,19 +150,19 @@ Liberty views' minimum and maximum clock tree path for the rising edge
      - fast_1p32V_m40C
    * - core_clk
      - 8.3166 ns
-     - 3.453 to 3.833 ns
-     - 2.182 to 2.438 ns
-     - 1.459 to 1.689 ns
+     - 3.596 to 3.895 ns
+     - 2.224 to 2.502 ns
+     - 1.490 to 1.730 ns
    * - fab_clk
      - 20 ns
-     - 0.442 to 0.456 ns
-     - 0.287 to 0.298 ns
-     - 0.195 to 0.205 ns
+     - 0.518 to 0.532 ns
+     - 0.352 to 0.362 ns
+     - 0.247 to 0.258 ns
    * - tck
      - 40 ns
-     - 0.497 ns
-     - 0.323 ns
-     - 0.220 ns
+     - 0.523 ns
+     - 0.347 ns
+     - 0.241 ns
 
 Ports and timing
 ----------------
@@ -172,7 +176,7 @@ port. Inputs see an sg13g2_buf_2 driver and outputs a 20 fF load.
 The Liberty columns give the worst figure of each group against the clock's
 edge at its pin (hand-off). For an input they are the setup constraint at
 slow and the hold constraint at fast, so a setup of -1.342 ns lets data
-arrive 1.342 ns after the capturing edge at core_clk. For an output they are
+arrive 1.170 ns after the capturing edge at core_clk. For an output they are
 the clock-to-output delay at 20 fF, the latest at slow and the earliest at
 fast.
 
@@ -190,56 +194,56 @@ fast.
      - in
      - 3.7 ns
      - core_clk
-     - setup -1.342 ns
-     - hold 1.350 ns
+     - setup -1.170 ns
+     - hold 1.344 ns
    * - seg_frame
      - in
      - 3.7 ns
      - core_clk
-     - setup -0.558 ns
-     - hold 1.169 ns
+     - setup -0.508 ns
+     - hold 1.192 ns
    * - pt_in
      - in
      - 4.2 ns
      - core_clk
-     - setup -2.375 ns
-     - hold 1.198 ns
+     - setup -2.439 ns
+     - hold 1.164 ns
    * - pt_out
      - out
      - 4.2 ns
      - core_clk
-     - 5.747 ns
-     - 2.104 ns
+     - 4.881 ns
+     - 1.914 ns
    * - cand_data, cand_frame
      - out
      - 3.3 ns
      - core_clk
-     - 4.552 ns
-     - 1.799 ns
+     - 4.581 ns
+     - 1.840 ns
    * - AHB-Lite inputs
      - in
      - 10 ns
      - fab_clk
-     - setup 2.424 ns
-     - hold 0.011 ns
+     - setup 2.493 ns
+     - hold 0.061 ns
    * - AHB-Lite outputs
      - out
      - 10 ns
      - fab_clk
-     - 2.657 ns
-     - 0.468 ns
+     - 2.818 ns
+     - 0.546 ns
    * - tms, tdi
      - in
      - 4 ns from the falling edge
      - tck
-     - setup 0.717 ns
-     - hold -0.036 ns
+     - setup 0.654 ns
+     - hold -0.013 ns
    * - tdo
      - out
      - 4 ns
      - tck
-     - 1.124 ns from the falling edge
-     - 0.451 ns from the falling edge
+     - 1.150 ns from the falling edge
+     - 0.472 ns from the falling edge
 
 The statement of work sets no budget for the JTAG and test ports, and the
 SDC takes 4 ns for them. The Liberty views model func, with scan_en and
@@ -281,6 +285,19 @@ and keeps is given in Interface, section Clocks and resets.
      - tck
      - 4 cycles (160 ns)
      - at most 0.96 tck periods, no hold check
+
+The Liberty views give core_rst_n a setup of -2.870 ns at slow, -1.863 ns
+at typ and -1.302 ns at fast against core_clk (hand-off).
+
+An integrator who reuses jtf_sector in a design of its own should know
+that its Liberty view reads rst_n 0.36 to 0.38 ns more optimistic than
+flat timing of the same wires: on the closing build the top's view read
+u_sector1/rst_n at +0.774 ns where the flat timing read the table words
+behind it at +0.397 ns, and the kit's fill takes up to 0.51 ns more from
+that path. jtf_top keeps at least 1.1 ns at each sector's rst_n in its own
+view (run record Metal fill on the final timing of both levels, section
+The reset chain's repair), and flat timing with fill reads +0.254 ns
+there at worst.
 
 The resets may be released in any order. Link writes get ERROR while the
 fabric side sees the core in reset, so software waits until
@@ -393,11 +410,11 @@ chip's pads to the taps comes on top of these figures.
      - Limit
      - Run
    * - drop in the top, VDD
-     - 13.0 mV (1.08%)
+     - 12.8 mV (1.064%)
      - 1.3%
      - top sign-off
    * - drop in the top, VSS
-     - 8.57 mV (0.71%)
+     - 8.7 mV (0.725%)
      - 1.3%
      - top sign-off
    * - drop in a sector, VDD
@@ -409,7 +426,7 @@ chip's pads to the taps comes on top of these figures.
      - 0.3%
      - sector sign-off
    * - power, func at typ_1p20V_25C
-     - 170.8 mW, of which 128.1 mW in the four sectors
+     - 170.7 mW, of which 128.1 mW in the four sectors
      -
      - top sign-off
    * - power of one sector
@@ -421,14 +438,14 @@ The power comes from the workload test of the testbench, with every segment
 slot filled, at the signed-off periods. It leaves out glitch power, since
 the activity comes from a simulation without cell delays. At 1.2 V it is a
 mean current of about 142 mA per rail. The drops of the two levels add to
-1.15% on VDD, within the 1.6%.
+1.13% on VDD, within the 1.6%.
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off into build/handoff from the final
-databases of build/jtf_top and build/jtf_sector, and takes about 13 minutes
-at two threads. It never starts either level's flow. It first looks for
+databases of build/jtf_top and build/jtf_sector, and took 7 minutes at two
+threads on the closing build (29 files). It never starts either level's flow. It first looks for
 every input and stops with the name of each one that is missing, and a copy
 is rewritten only when its content changes. HANDOFF_TOP_BUILD and
 HANDOFF_SECTOR_BUILD name other builds, HANDOFF_WORK the folder for its
@@ -475,10 +492,10 @@ count.
 
 The SDCs resolve each port budget to one reference register for all three
 corners, while sign-off picks one for each corner. Port slacks can therefore
-differ by a few picoseconds. An OpenROAD session that read the func SDC on
-the final database with the hand-off's slow SPEF gave the top sign-off's
-setup slack (-0.285 ns) and a hold slack of +0.051 ns against its
-+0.054 ns.
+differ by a few picoseconds. An OpenROAD session that read the hand-off's
+func SDC on the final database with the hand-off's slow and fast SPEF and
+Liberty gave setup +0.158 ns and hold +0.085 ns, as the top sign-off
+(+0.15833 ns and +0.084467 ns).
 
 The hand-off simulations read as follows:
 
@@ -491,9 +508,20 @@ The hand-off simulations read as follows:
 Status
 ------
 
-The top sign-off ends SIGNOFF OPEN, with one setup miss of -0.285 ns at the
-slow corner in func and bist. It lies inside the cluster finder (here_q[53]
-to lanes[3].u_select.span_q[9]), on no port path, and hold is met in every
-mode and corner. Until it is closed the block does not reach 120.24 MHz at
-slow_1p08V_125C, and the hand-off views are of that database. The sector's
-sign-off passes.
+Both levels are signed off on the closing build: ``make signoff`` at
+commit 8392e00 ended in SIGNOFF PASS at jtf_sector and jtf_top, with every
+own check of the project passing (flat timing over both levels in every
+mode and corner among them: setup +0.158 ns, hold +0.043 ns). The top
+meets 120.24 MHz at slow_1p08V_125C with +0.158 ns of setup slack, and
+with the kit's fill extracted every level keeps positive setup and hold
+(flat +0.130 ns and +0.042 ns). Release 1.0 is commit 8392e00, whose
+``--release`` runs are recorded in the run record Top closure, section
+Sign-off and release. The hand-off views are those of this build.
+
+One fault is open that a chip-level DRC will show: drawn whole, without
+the sectors taken as signed-off blocks, the merged GDS has filler within
+0.42 um of metal along the sectors' edges (M2Fil.c to M5Fil.c, 2,061
+markers) and metal1_pin_Offgrid markers inside u_sector1 (16,384), from a
+run that found no sector verdict (run record Top closure, section Sign-off
+and release). The sectors' own fill reaches their outline beside the top's
+wires. Sign-off judges both levels with the sector as a block and passes.

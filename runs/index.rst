@@ -368,3 +368,39 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - ANTENNA STRICT PASS, worst 200.48, none over 220
      - 97,296,815 polygons
+   * - the ECO's reset step on the closing build, and fill timing on it (fill-timing, section The reset chain's repair; top-closure)
+     - 2957ff4 (first try 8ff147a stopped at DPL-0036)
+     - top ECO, GDS; both levels and flat extracted with the kit's fill
+     - top +0.158 extracted; flat +0.158 without fill, +0.130 with it; reset recovery into u_sector1 +0.767 and +0.254
+     - 0
+     - top +0.077 with fill; flat +0.042 with fill
+     - n/a
+     - 0 router markers, 0 antenna violations after the ECO
+     - 8 reset-chain cells sized, 31 nets routed again; ECO 15 min, GDS 8 min
+   * - top sign-off with --record on the closing build (top-closure, section Sign-off and release)
+     - 2957ff4
+     - sign-off, full
+     - +0.158326 sign-off
+     - 0
+     - +0.084467 sign-off
+     - n/a
+     - 0 DRC markers (density included), LVS passes
+     - SIGNOFF PASS, 29 checks; figures written to runs/signoff.csv
+   * - the closing run's make signoff (top-closure, section Sign-off and release)
+     - 8392e00
+     - sign-off of both levels and every own check
+     - sector +0.51072, top +0.15833, flat +0.158
+     - 0
+     - sector +0.04298, top +0.084467, flat +0.043 fast
+     - n/a
+     - 0 DRC markers at both levels; strict antenna two gates at 200.48
+     - SIGNOFF PASS at both levels, SIGNOFF AND OWN CHECKS PASS
+   * - release 1.0: signoff run --release at both levels (top-closure, section Sign-off and release)
+     - 8392e00
+     - release sign-off of both levels
+     - sector +0.51072, top +0.15833
+     - 0
+     - sector +0.04298, top +0.084467
+     - n/a
+     - kit's extra DRC rules left out (releases of over 10,000 cells)
+     - jtf_sector SIGNOFF PASS (30 checks); jtf_top SIGNOFF PASS (31 checks), in its second run; the first, beside make signoff, failed drc, lvs, levels and record for want of the sector's verdict

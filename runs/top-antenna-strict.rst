@@ -151,3 +151,8 @@ ANTENNA STRICT PASS, 97,296,815 polygons read. Two gate polygons stand
 between the kit's limit and 220, the worst at 200.48 at (1,816.34,
 259.86) um on the Ant.b rules of Metal3 to TopMetal2; none is over 220.
 26 of the 31 rules have no marker.
+
+After the ECO's reset step (2957ff4) the GDS was written again, and the
+check ran on it in `make signoff` at 8392e00: ANTENNA STRICT PASS,
+97,281,812 polygons read, the same two gate polygons at up to 200.48 at
+(1,816.34, 259.86) um, none over 220, 26 of 31 rules without a marker.

@@ -231,6 +231,134 @@ timing is `make check-flat-timing` on that run's netlist and SPEF with
 the sector's sign-off run of the closing build; it passes in func, shift
 and bist at both corners, so the row flat_timing went out too.
 
-Not yet run on the closing build: the full `make signoff` (both levels'
-whole sign-off, the own checks and their cases), the top's views, the
-hand-off and the release runs.
+The ECO's reset step
+--------------------
+
+`make fill-timing` on this build found the flat reset recovery into
+u_sector1's table words at -0.131 ns with the kit's fill. The top's ECO
+now sizes the core reset's repeater chain into each sector whose rst_n
+reads under 1.1 ns in the top's view (commits 8ff147a and 2957ff4), and
+`make build/jtf_top/6_final.gds` ran the ECO stage and the GDS again from
+the saved 6_1_fill.odb (runs/fill-timing.rst, section The reset chain's
+repair; times in runs/run-times.rst). The stage reported no setup or hold
+miss before it, sized 8 cells of the reset chain, added the clock step's
+17 port-leaf buffers as before, routed 31 nets again and left 0 router
+markers and 0 antenna violations after one antenna round; 17 nets were
+renamed apart from instances. u_sector1/rst_n went from +0.774 to
++1.146 ns in the top's view, and the flat recovery into its table words
+from +0.397 to +0.767 ns (+0.254 ns with fill).
+
+Sign-off and release
+--------------------
+
+The top's figures in runs/signoff.csv were those of 96552d8 (setup
+-0.285 ns), and sign-off's record check holds every run to them within
+2%, while `--release` refuses to write them. So `signoff run
+signoff/jtf_top.toml --record -j 10` ran first, with an output folder of
+its own, on the closing build at 2957ff4: SIGNOFF PASS, 29 checks (record
+not compared, lock not applicable in that checkout). Its figures went
+into runs/signoff.csv at commit 8392e00. The sign-off run that `make
+signoff` had started at 2957ff4 was stopped for it; its sector part had
+ended in SIGNOFF PASS.
+
+`make signoff SIGNOFF_CORES=8` at 8392e00 in the closing checkout then
+brought the flow up to date (nothing to run), signed off both levels and
+ran every own check and its cases, and ended in SIGNOFF AND OWN CHECKS
+PASS (18:53 to 19:43, beside the two release runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - other figures
+   * - jtf_sector, `make signoff`
+     - SIGNOFF PASS, 29 checks
+     - +0.51072
+     - +0.04298
+     - 32.03 mW, 0 DRC markers, LVS and antennas pass, IR 0.070%
+   * - jtf_top, `make signoff`
+     - SIGNOFF PASS, 30 checks (record compared)
+     - +0.15833
+     - +0.084467
+     - 170.7 mW, DRC with density, LVS (136,997 instances) and antennas
+       pass, IR VDD 1.064%, VSS 0.725%, clocks 33 of 33
+   * - flat timing (check-flat-timing)
+     - FLAT TIMING PASS in func, shift and bist at both corners
+     - +0.158
+     - +0.107 slow, +0.043 fast
+     - port-register skew to the sectors 0.227 to 0.272 ns slow, 0.150
+       to 0.182 ns fast
+   * - jtf_sector, `--release -j 4`
+     - SIGNOFF PASS, 30 checks (lock compared)
+     - +0.51072
+     - +0.04298
+     - the kit's extra DRC rules left out, as for every release of over
+       10,000 cells; mutants by the chip bench alone 93.3% and 85.0%
+   * - jtf_top, `--release -j 12` (second run, 19:52 to 20:23)
+     - SIGNOFF PASS, 31 checks (lock and record compared)
+     - +0.15833
+     - +0.084467
+     - DRC with the sector as a signed-off black box and the kit's extra
+       rules left out (a release of over 10,000 cells), LVS, levels and
+       power with each sector at the 32.03 mW of its run; the one surviving
+       mutant is u_sector1.u_reset_retime.stage2 stuck at 1 (tb/README.rst)
+
+The tools' last lines::
+
+  make signoff (8392e00):
+  SIGNOFF PASS jtf_sector: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS jtf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  CHECK FLAT TIMING CASES PASS: both bad inputs fail
+  SIGNOFF AND OWN CHECKS PASS
+
+  signoff run signoff/jtf_sector.toml --release -j 4 (8392e00):
+  SIGNOFF PASS jtf_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  signoff run signoff/jtf_top.toml --release -j 12 (8392e00, second run):
+  PASS  drc          3 of 3 items passed, 1883 s
+          note: black boxes, not checked inside: jtf_sector (passed in .../build/signoff/jtf_sector/report.json)
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS jtf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The first top release run (-j 4, 18:54 to 19:51) ended in SIGNOFF FAIL:
+drc (M2Fil.c to M5Fil.c at the sectors' edges, 807, 558, 281 and 415
+markers), lvs ("nothing shows that this macro is clean"), levels ("no run
+of its own has judged this GDS") and record (power_mw 42.574 against
+170.7). It had run beside `make signoff`, whose sector sign-off emptied
+build/signoff/jtf_sector at its start, so the top's run found no sector
+verdict: it drew the sector's layout into its DRC instead of taking the
+signed-off block as a black box, gave LVS and levels nothing to stand on,
+and counted no sector power. The second top release run, with the
+sector's run of `make signoff` in place and nothing else on the machine,
+is the one in the table. A release run must not share its time with a
+sign-off run of a level below it.
+
+That failed run also shows what the top's DRC leaves out when it takes
+the signed-off sector as a black box, since it drew the merged GDS whole:
+M2Fil.c (807 markers), M3Fil.c (558), M4Fil.c (281) and M5Fil.c (415),
+filler within 0.42 um of metal, along the sectors' edges, for instance at
+x = 3,108.19 um beside u_sector1's east edge (3,108.00 um) and at
+y = 3,255.16 um along the north sectors' north edge (3,255.00 um); and
+metal1_pin_Offgrid (16,384 markers) inside u_sector1, the first at
+(3,067.41, 3,093.48) um. runs/fill-timing.rst had counted 495 places on
+Metal2 and 426 on Metal4 where a top wire in a channel runs within 0.42 um
+of a sector's own fill, which reaches the sector's outline. These markers
+were not read one by one, and no sign-off check judges them: the sector's
+own DRC passes on its GDS, and the top's passes with the sector as a black
+box. They are listed as open. A fix would keep the sector's fill 0.42 um
+inside its outline (its GDS, then the top's merged GDS and both levels'
+sign-off again); the offgrid pin shapes in the rotated sector were not
+looked into.
+
+The release runs ran from a clean clone at 8392e00 beside the project's
+locked limits, with build/ linked to the closing build, so that lock was
+compared; `make signoff` ran in the closing checkout, where it is not
+applicable. Not run: a build from an empty folder at 8392e00 in one go
+(about nine hours). The build at 8392e00 is the closing run's, resumed
+across sessions, and every stage ran again whose inputs' content had
+changed: at the end only the ECO stage and what follows it.
