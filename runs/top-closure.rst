@@ -334,8 +334,8 @@ build/signoff/jtf_sector at its start, so the top's run found no sector
 verdict: it drew the sector's layout into its DRC instead of taking the
 signed-off block as a black box, gave LVS and levels nothing to stand on,
 and counted no sector power. The second top release run, with the
-sector's run of `make signoff` in place and nothing else on the machine,
-is the one in the table. A release run must not share its time with a
+sector's run of `make signoff` in place (with only a CI trial of the
+repository and short timing sessions beside it), is the one in the table. A release run must not share its time with a
 sign-off run of a level below it.
 
 That failed run also shows what the top's DRC leaves out when it takes

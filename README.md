@@ -20,7 +20,7 @@ is drawn by `make readme-picture` from the build's 6_final.def.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is commit 8392e00.
+Both levels are signed off, and release 1.0 is commit 8392e00 (tag v1.0).
 
 - The closing build: `make signoff` in a clean checkout from an empty build
   folder at commit 8f65e27, resumed from its saved stages across sessions.
@@ -39,8 +39,8 @@ Both levels are signed off, and release 1.0 is commit 8392e00.
   same build, with the locked limits compared: SIGNOFF PASS at jtf_sector
   (30 checks) and at jtf_top (31 checks). The top's first release run,
   made beside the sector's sign-off, failed for want of the sector's
-  verdict and was run again alone (runs/top-closure.rst, section Sign-off
-  and release).
+  verdict and was run again once that verdict was in place
+  (runs/top-closure.rst, section Sign-off and release).
 - With the kit's fill extracted (`make fill-timing`, 2957ff4), every level
   and mode meets setup and hold: flat +0.130 ns setup and +0.042 ns hold.
 - signoff/pending is empty. `make handoff` wrote the hand-off of both levels
