@@ -74,12 +74,20 @@ print(f"figure gds cells {sum(1 for _ in design.each_cell())}")
 # and no-fill marks over every instance on Activ and GatPoly, so that no
 # device layer lands on a cell. TopMetal1 and TopMetal2 are left to the top
 # level, whose straps cross the sector on TopMetal2.
+#
+# The fill keeps fill_band inside the outline. Where it ran up to the
+# outline, the top's wires beside a sector (from 0.275 um outside it) and
+# on its pins (up to 0.72 um inside) came within the rules' 0.42 um of the
+# sector's fill (M2Fil.c to M5Fil.c in a DRC of the merged top GDS drawn
+# whole): 0.72 + 0.42 um and a margin.
+fill_band = 1.5
 scratch = pya.Layout()
 scratch.dbu = design.dbu
 scratch_top = scratch.create_cell(top_name)
 scratch_top.copy_tree(design_top)
+fill_area = die.enlarged(-fill_band, -fill_band)
 frame = pya.Region(pya.Box(die.enlarged(20.0, 20.0).to_itype(scratch.dbu)))
-frame -= pya.Region(die.to_itype(scratch.dbu))
+frame -= pya.Region(fill_area.to_itype(scratch.dbu))
 scratch_top.shapes(scratch.layer(*edge_seal)).insert(frame)
 # Outlines stay single boxes: merged, they give polygons past the stream
 # format's vertex limit.
@@ -113,8 +121,13 @@ for index in filled.layer_indexes():
     info = filled.get_info(index)
     if info.datatype != fill_datatype:
         continue
+    # only whole fill shapes inside the band's inner edge, so that no cut
+    # sliver stays
     region = pya.Region(filled_top.begin_shapes_rec(index))
-    region &= pya.Region(die.to_itype(filled.dbu))
+    inside = region.inside(pya.Region(fill_area.to_itype(filled.dbu)))
+    if inside.count() != region.count():
+        print(f"figure gds fill_dropped_{info.layer}_{info.datatype} {region.count() - inside.count()}")
+    region = inside
     if region.is_empty():
         continue
     target = design.layer(info.layer, info.datatype)
