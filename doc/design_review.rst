@@ -16,10 +16,10 @@ and medium when it fails in a special case or leaves a margin short. The
 last column names the bench run or check that covers the fault and its
 result on the closing build: both levels built by `make signoff` in a clean
 checkout from an empty build folder at commit 8f65e27 and brought up to
-date at 8392e00, where only the top's ECO stage and what follows it had
-changed inputs (run records Top closure, section Closing run, and Metal
-fill on the final timing of both levels, section The reset chain's
-repair). `make signoff` at 8392e00 signed off both levels (SIGNOFF PASS
+date at 6bb0f92, where only the top's ECO stage and what follows it and
+the sector's GDS had changed inputs (run records Top closure, sections
+Closing run and The sectors' fill band, and Metal fill on the final timing
+of both levels, section The reset chain's repair). `make signoff` at 6bb0f92 signed off both levels (SIGNOFF PASS
 at jtf_sector and jtf_top) and ran the project's own checks; the
 `--release` runs at that commit are recorded in Top closure too. In every
 sign-off run the bench check passes the testbench's twelve runs on the
@@ -124,7 +124,7 @@ First plan
        sector's ports. March C- from the TAP passes on the closing build's
        final netlists (5,120 operations, no fail bit), and a planted stuck-at
        cell sets its own fail bit alone (check-bist-gate and its case in
-       `make signoff` at 8392e00).
+       `make signoff` at 6bb0f92).
    * - R8
      - Shifting a 0 into the second stage of the core reset synchronizer
        reset every core_clk flop of the top and the sectors in mid-shift.
@@ -137,7 +137,7 @@ First plan
        chains, 2,943 flops, 496 shift cycles) and on its top netlist with
        the four sector netlists (40 chains, 564 shift cycles), and both of
        its failing cases fail (check-scan-shift and its cases in `make
-       signoff` at 8392e00). Bench run bypass passes in the sign-off runs.
+       signoff` at 6bb0f92). Bench run bypass passes in the sign-off runs.
    * - R9
      - The sector's 127 input pins did not fit the 60 um gap between the
        south SRAMs. They needed 51% of both vertical layers at the edge, and
@@ -163,7 +163,7 @@ First plan
        channel at 85% of Metal3 and 65% of Metal5. The closing build's top
        routes with 0 overflows before and after repair, with true
        capacities (row L5), and sign-off's routing check finds 0 opens, 0
-       shorts and 0 rule violations on its final database (8392e00).
+       shorts and 0 rule violations on its final database (6bb0f92).
    * - R11
      - The read budget left out the clock gate on A_CLK. Its 0.25 to 0.29 ns
        at the slow corner left about 0.65 ns rather than 1 ns, and alone
@@ -191,7 +191,7 @@ First plan
        mid-height, and the new grid brought the same database to 1.09% (run
        record Top rebuilt with corner RC). The closing build's top drops
        1.064% on VDD (12.8 mV) and 0.725% on VSS (8.7 mV) at 170.7 mW,
-       within its 1.3%, and the grid check passes (sign-off at 8392e00).
+       within its 1.3%, and the grid check passes (sign-off at 6bb0f92).
        Closed.
    * - R13
      - The IR-drop split gave 0.6% to a sector and 1.0% to the top, while a
@@ -202,7 +202,7 @@ First plan
        and 2% at 1.25 times it.
      - Sign-off ir at both levels. The sector drops 0.070% on VDD and 0.042%
        on VSS at 32.0 mW, and the top 1.064% and 0.725% at 170.7 mW (both
-       in the sign-off at 8392e00), each within its share, 1.13% together
+       in the sign-off at 6bb0f92), each within its share, 1.13% together
        on VDD at the workload's power. Closed.
 
 Later changes
@@ -274,7 +274,7 @@ Later changes
        placed sector and fails on a copy with one added. The layout targets
        check finds 0 clock-gate cells in the closing build's final databases
        of both levels and fails on a bad sector database with one added
-       (check-layout-targets and its cases in `make signoff` at 8392e00).
+       (check-layout-targets and its cases in `make signoff` at 6bb0f92).
        The A_DOUT timing of R11 holds on the final sector (0.882 ns).
    * - C6
      - The top's placement missed setup by 0.70 ns (TNS -12.0 ns) with 46
@@ -311,7 +311,7 @@ Later changes
        throughput stays at one crossing every three cycles.
      - All twelve bench runs at a latency of 17 and 3 cycles a crossing, and
        the mutants, pass in the sign-off runs of both levels. The routed top
-       meets setup on every path at sign-off (8392e00, +0.158 ns), the E12
+       meets setup on every path at sign-off (6bb0f92, +0.158 ns), the E12
        to E15 paths of this row and row L3's lane select included.
 
 Layout closure
@@ -340,9 +340,9 @@ Layout closure
        The ECO raises those more than 0.10 ns before the sectors' mean on
        extracted wires.
      - Sign-off clocks passes on the closing build (33 of 33 items at
-       8392e00), and flat timing reads 150 to 272 ps between the top's port
+       6bb0f92), and flat timing reads 150 to 272 ps between the top's port
        registers and each sector's (check-flat-timing in `make signoff` at
-       8392e00). Closed.
+       6bb0f92). Closed.
    * - L2
      - The tree builder's clusters kept to 60 um where registers stand
        densely, but in the west strip's column its leaves gathered up to
@@ -353,7 +353,7 @@ Layout closure
      - Leaves spread over more than 300 um are cut into groups of 150 um
        (20 leaves split with 22 buffers in the current build).
      - Sign-off clocks passes on the closing build, clock slew included
-       (61.2 ps at most at the typical corner, sign-off at 8392e00).
+       (61.2 ps at most at the typical corner, sign-off at 6bb0f92).
        Closed.
    * - L3
      - The south tap's tree spreads its 2,170 registers over about 0.3 ns
@@ -372,7 +372,7 @@ Layout closure
        In the trial build jtf_top_c9 and the closing run, identical at the
        tree stage, the cluster finder's skew is 0.135 ns, every unit of the
        south tap at most that (run record Top closure). Sign-off of the
-       closing build at 8392e00: setup +0.158 ns (here_q[53] to
+       closing build at 6bb0f92: setup +0.158 ns (here_q[53] to
        lanes[3].u_select.span_q[31]), hold +0.084 ns. Closed.
    * - L4
      - The top's global-route estimates read setup about 0.5 ns better than
@@ -425,7 +425,7 @@ Layout closure
        564 shift cycles), and LVS and gatesim pass at 96552d8 (run record
        Top rebuilt from its tree stage). In the closing build the committed
        ECO ran from end to end and renamed 17 nets, and scan shift, LVS and
-       gatesim pass on its netlist (`make signoff` at 8392e00). Closed.
+       gatesim pass on its netlist (`make signoff` at 6bb0f92). Closed.
    * - L7
      - The merged top GDS failed the kit's density rules. The first build
        was under the 35% global minimum on Metal1 to Metal5, with 66 windows
@@ -440,7 +440,7 @@ Layout closure
        each free polygon, and the top's no-fill marks over the sectors 1 um
        past their outline.
      - Sign-off drc of the top, density rules included, passes on the
-       closing build's merged GDS (8392e00), as it did at 96552d8. The
+       closing build's merged GDS (6bb0f92), as it did at 96552d8. The
        sector's sign-off passes with 0 markers, with no density rules at
        that level. Closed.
    * - L8
@@ -461,7 +461,8 @@ Layout closure
        without fill and +0.254 ns with it, u_sector2's +1.253 and
        +0.765 ns; with fill every level and mode meets setup and hold (run
        record Metal fill on the final timing of both levels, section The
-       reset chain's repair). Closed; the view's optimism stands as a
+       reset chain's repair); again at 6bb0f92, with the sectors' fill
+       band, +0.255 ns with fill. Closed; the view's optimism stands as a
        listed weakness.
    * - L9
      - The reset step's first ECO run stopped at DPL-0036: wire6492, sized
@@ -491,9 +492,14 @@ Layout closure
        their outline, and top wires run beside it. Sign-off takes the
        signed-off sector as a black box at the top and does not see them.
      - medium
-     - Not made: keep the sector's fill 0.42 um inside its outline, then
-       write both GDS files and sign both levels off again. The offgrid pin
-       shapes were not looked into.
+     - The sector's fill keeps 1.5 um inside its outline (commit 6bb0f92),
+       and both GDS files were written again. The offgrid points lie in the
+       kit's SRAM layout (1,024 in each of the 16 macros), which sign-off
+       takes as a black box.
      - The first release run of the top at 8392e00, which found no sector
-       verdict (run record Top closure, section Sign-off and release).
-       Open.
+       verdict, found the markers (run record Top closure, section Sign-off
+       and release). A probe of the new merged GDS drawn whole finds no
+       fill within 0.42 um of metal in a band of 3 um on each side of every
+       sector outline, and finds a planted one; sign-off at 6bb0f92 passes
+       at both levels (section The sectors' fill band). The kit's full deck
+       was not run on the GDS drawn whole. Closed.

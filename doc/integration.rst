@@ -20,20 +20,21 @@ Every figure below names one of these runs:
    * - build
      - The closing build: both levels built by ``make signoff`` from an
        empty build folder at commit 8f65e27 and brought up to date at
-       commit 8392e00, with the top's final database, extraction and GDS
-       from its ECO of 2957ff4 (run record Top closure, section Closing
-       run).
+       commit 6bb0f92, with the top's final database and extraction from
+       its ECO of 2957ff4 and both GDS files with the sectors' fill band of
+       6bb0f92 (run record Top closure, sections Closing run and The
+       sectors' fill band).
    * - top sign-off
      - ``signoff run signoff/jtf_top.toml`` on that build, run by ``make
-       signoff`` at commit 8392e00. SIGNOFF PASS, 30 checks.
+       signoff`` at commit 6bb0f92. SIGNOFF PASS, 30 checks.
    * - sector sign-off
      - ``signoff run signoff/jtf_sector.toml`` on that build, run by ``make
-       signoff`` at commit 8392e00. SIGNOFF PASS, 29 checks.
+       signoff`` at commit 6bb0f92. SIGNOFF PASS, 29 checks.
    * - release
      - ``signoff run signoff/NAME.toml --release`` at both levels on that
-       build at commit 8392e00, release 1.0 (section Status).
+       build at commit 6bb0f92, release 1.0 (section Status).
    * - hand-off
-     - ``make handoff`` on that build at commit 8392e00, after ``make
+     - ``make handoff`` on that build at commit 6bb0f92, after ``make
        signoff``. Its LEF and Liberty views are byte for byte those that the
        flow wrote from the same databases.
 
@@ -296,7 +297,7 @@ u_sector1/rst_n at +0.774 ns where the flat timing read the table words
 behind it at +0.397 ns, and the kit's fill takes up to 0.51 ns more from
 that path. jtf_top keeps at least 1.1 ns at each sector's rst_n in its own
 view (run record Metal fill on the final timing of both levels, section
-The reset chain's repair), and flat timing with fill reads +0.254 ns
+The reset chain's repair), and flat timing with fill reads +0.255 ns
 there at worst.
 
 The resets may be released in any order. Link writes get ERROR while the
@@ -444,8 +445,9 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off into build/handoff from the final
-databases of build/jtf_top and build/jtf_sector, and took 7 minutes at two
-threads on the closing build (29 files). It never starts either level's flow. It first looks for
+databases of build/jtf_top and build/jtf_sector. On the closing build it
+took 7 minutes at two threads (29 files, at 8392e00); at 6bb0f92 it copied
+the two new GDS files and kept the rest, whose inputs had not changed. It never starts either level's flow. It first looks for
 every input and stops with the name of each one that is missing, and a copy
 is rewritten only when its content changes. HANDOFF_TOP_BUILD and
 HANDOFF_SECTOR_BUILD name other builds, HANDOFF_WORK the folder for its
@@ -494,8 +496,8 @@ The SDCs resolve each port budget to one reference register for all three
 corners, while sign-off picks one for each corner. Port slacks can therefore
 differ by a few picoseconds. An OpenROAD session that read the hand-off's
 func SDC on the final database with the hand-off's slow and fast SPEF and
-Liberty gave setup +0.158 ns and hold +0.085 ns, as the top sign-off
-(+0.15833 ns and +0.084467 ns).
+Liberty (made at 8392e00, unchanged at 6bb0f92) gave setup +0.158 ns and
+hold +0.085 ns, as the top sign-off (+0.15833 ns and +0.084467 ns).
 
 The hand-off simulations read as follows:
 
@@ -509,19 +511,20 @@ Status
 ------
 
 Both levels are signed off on the closing build: ``make signoff`` at
-commit 8392e00 ended in SIGNOFF PASS at jtf_sector and jtf_top, with every
+commit 6bb0f92 ended in SIGNOFF PASS at jtf_sector and jtf_top, with every
 own check of the project passing (flat timing over both levels in every
 mode and corner among them: setup +0.158 ns, hold +0.043 ns). The top
 meets 120.24 MHz at slow_1p08V_125C with +0.158 ns of setup slack, and
 with the kit's fill extracted every level keeps positive setup and hold
-(flat +0.130 ns and +0.042 ns). Release 1.0 is commit 8392e00, whose
+(flat +0.130 ns and +0.042 ns). Release 1.0 is commit 6bb0f92, whose
 ``--release`` runs are recorded in the run record Top closure, section
-Sign-off and release. The hand-off views are those of this build.
+The sectors' fill band. The hand-off views are those of this build.
 
-One fault is open that a chip-level DRC will show: drawn whole, without
-the sectors taken as signed-off blocks, the merged GDS has filler within
-0.42 um of metal along the sectors' edges (M2Fil.c to M5Fil.c, 2,061
-markers) and metal1_pin_Offgrid markers inside u_sector1 (16,384), from a
-run that found no sector verdict (run record Top closure, section Sign-off
-and release). The sectors' own fill reaches their outline beside the top's
-wires. Sign-off judges both levels with the sector as a block and passes.
+A chip-level DRC that draws the merged GDS whole will see the kit's SRAM
+layout: it holds 1,024 metal1_pin points off the 5 nm grid in each of the
+16 macros (metal1_pin_Offgrid). The sectors' fill keeps 1.5 um inside
+their outline, so that the top's wires beside them keep the fill rules'
+0.42 um; a probe of the merged GDS drawn whole finds no closer pair in a
+band of 3 um on each side of every sector outline (run record Top
+closure, section The sectors' fill band). The kit's full deck was run with
+each sector as a signed-off block only.

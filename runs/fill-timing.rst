@@ -595,3 +595,11 @@ Still as before: the sector's own reset branch (place11705 and bridge_54,
 sg13g2_buf_2 at 0.43 and 0.20 pF) is unchanged, and the sector's Liberty
 view stays 0.36 to 0.38 ns optimistic on rst_n. doc/integration.rst gives
 integrators that figure.
+
+`make fill-timing` ran again at 6bb0f92, whose sector fill keeps 1.5 um
+inside the outline (runs/top-closure.rst, section The sectors' fill band).
+The sector's nets carry 440.84 pF with fill against 441.03 pF before; the
+worst figures stay as above to the picosecond (sector +0.389 and
++0.049 ns, loss 0.121 ns; top +0.130 and +0.077 ns; flat +0.130 and
++0.042 ns), and the reset recovery into u_sector1 reads +0.255 ns with
+fill.

@@ -404,3 +404,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - kit's extra DRC rules left out (releases of over 10,000 cells)
      - jtf_sector SIGNOFF PASS (30 checks); jtf_top SIGNOFF PASS (31 checks), in its second run; the first, beside make signoff, failed drc, lvs, levels and record for want of the sector's verdict
+   * - the sectors' fill band: sector and top GDS again (top-closure, section The sectors' fill band)
+     - 6bb0f92
+     - sector and top GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - probe of the merged GDS drawn whole: 0 fill-to-metal pairs under 0.42 um along the sector outlines (2,061 markers before)
+     - sector GDS 12 min, top GDS 8 min
+   * - make signoff and release 1.0 at the fill band (top-closure, section The sectors' fill band)
+     - 6bb0f92
+     - sign-off and release of both levels, every own check
+     - sector +0.51072, top +0.15833, flat +0.158; with fill flat +0.130
+     - 0
+     - sector +0.04298, top +0.084467, flat +0.043 fast
+     - n/a
+     - 0 DRC markers at both levels
+     - SIGNOFF PASS at both levels (29 and 30 checks), SIGNOFF AND OWN CHECKS PASS; --release SIGNOFF PASS (30 and 31 checks)

@@ -706,3 +706,25 @@ brings them up to date itself.
    * - top final extraction and views (three corners, a session each)
      - 4
      - about 1 min 30 s
+
+The sectors' fill band (runs/top-closure.rst, section The sectors' fill
+band) changed the sector's gds.py at 6bb0f92, and `make
+build/jtf_top/6_final.gds` ran only the two GDS stages again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - wall time
+   * - sector GDS with the kit's fill
+     - 1
+     - 12 min 1 s
+   * - top GDS with the kit's fill
+     - 1
+     - about 8 min
+
+`make signoff` at 6bb0f92 then found the flow up to date and ran both
+levels' sign-off and the own checks, with the sector's release run and
+`make fill-timing` beside its sector part and the top's release run
+beside its top part.

@@ -156,3 +156,8 @@ After the ECO's reset step (2957ff4) the GDS was written again, and the
 check ran on it in `make signoff` at 8392e00: ANTENNA STRICT PASS,
 97,281,812 polygons read, the same two gate polygons at up to 200.48 at
 (1,816.34, 259.86) um, none over 220, 26 of 31 rules without a marker.
+
+With the sectors' fill band (6bb0f92) the merged GDS was written again,
+and `make signoff` at that commit ran the check on it with the same
+result: 97,281,812 polygons, two gate polygons at up to 200.48, none over
+220.

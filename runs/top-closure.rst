@@ -362,3 +362,100 @@ applicable. Not run: a build from an empty folder at 8392e00 in one go
 (about nine hours). The build at 8392e00 is the closing run's, resumed
 across sessions, and every stage ran again whose inputs' content had
 changed: at the end only the ECO stage and what follows it.
+
+The sectors' fill band
+----------------------
+
+The failed release run above had drawn the merged GDS whole and found the
+sectors' fill within 0.42 um of the top's wires along the sectors' edges.
+A probe of the merged GDS of 8392e00 (KLayout, flattened) put numbers on
+it: the sector's Metal2 fill ran up to the outline, for instance (3,105.58,
+3,079.39) to (3,108.00, 3,081.76) um in u_sector1, beside a top Metal2 wire
+at x = 3,108.38 um; on the north edge, top Metal3 at y = 3,255.32 um
+against fill ending at 3,255.00 um, and a top Metal4 via at 3,255.275 um.
+
+Commit 6bb0f92 keeps the sector's fill 1.5 um inside its outline (the
+0.72 um of a pin that the top's wire may cover, the rules' 0.42 um and a
+margin): the kit's fill sees the seal-ring frame at that inner edge, and
+only whole fill shapes inside it are kept. `make build/jtf_top/6_final.gds`
+then wrote the sector's GDS again (12 min; no fill shape had to be
+dropped) and the top's merged GDS (8 min); no database, netlist, SPEF or
+view changed.
+
+A probe script (not a committed check) measured fill-to-metal spacing
+under 0.42 um on Metal1 to Metal5 in a band of 3 um on each side of every
+sector outline of the new merged GDS, drawn whole: 0 pairs, with 2,002
+Metal2, 1,380 Metal3, 249 Metal4 and 96 Metal5 drawn shapes and 13,241 to
+25,263 fill shapes a layer in the band. The same probe with the old fill
+shape above planted back finds it (1 pair, at x = 3,108.38 um). The kit's
+full deck was not run on the merged GDS drawn whole.
+
+The 16,384 metal1_pin_Offgrid markers are the kit's SRAM: its layout
+(subcell RM_IHPSG13_1P_BLDRV) holds 1,024 metal1_pin points off the 5 nm
+grid in its own coordinates, and the chip has 16 SRAMs. Sign-off takes
+the kit's SRAM as a black box at the sector, as it does every kit macro.
+
+`make signoff SIGNOFF_CORES=8` at 6bb0f92 in the closing checkout found
+the flow up to date and ran both levels' sign-off and every own check with
+its cases (20:48 to 21:51): SIGNOFF AND OWN CHECKS PASS. The release runs
+ran from the clean clone at 6bb0f92: the sector's beside `make signoff`'s
+sector part (its own output folder; it reads no other run), and the top's
+only once `make signoff`'s sector run had written its verdict (21:07),
+beside `make signoff`'s top part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - other figures
+   * - jtf_sector, `make signoff` (20:48 to 21:07)
+     - SIGNOFF PASS, 29 checks
+     - +0.51072
+     - +0.04298
+     - DRC (0 markers), LVS (100,044 instances) and antennas pass on the
+       new GDS, IR 0.070%, 32.03 mW
+   * - jtf_top, `make signoff` (to 21:43)
+     - SIGNOFF PASS, 30 checks
+     - +0.15833
+     - +0.084467
+     - DRC with density, LVS and antennas pass on the new merged GDS, IR
+       VDD 1.064%, VSS 0.725%, 170.7 mW
+   * - own checks, `make signoff`
+     - every check and case passes
+     - flat +0.158
+     - flat +0.107 slow, +0.043 fast
+     - port-register skew 0.150 to 0.272 ns; layout targets, scan shift
+       (8 and 40 chains), BIST at gate level, four-state reset, TopMetal2
+       (0 places) and the strict antenna deck (two gates at 200.48) pass
+   * - jtf_sector, `--release -j 4` (20:49 to 21:08)
+     - SIGNOFF PASS, 30 checks (lock compared)
+     - +0.51072
+     - +0.04298
+     - the kit's extra DRC rules left out (a release of over 10,000 cells)
+   * - jtf_top, `--release -j 6` (21:13 to 21:47)
+     - SIGNOFF PASS, 31 checks (lock and record compared)
+     - +0.15833
+     - +0.084467
+     - DRC with the sector as a signed-off black box, LVS, levels and
+       power with each sector at the 32.03 mW of its run
+
+The tools' last lines::
+
+  make signoff (6bb0f92):
+  SIGNOFF PASS jtf_sector: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS jtf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF AND OWN CHECKS PASS
+
+  signoff run signoff/jtf_sector.toml --release -j 4 (6bb0f92):
+  SIGNOFF PASS jtf_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  signoff run signoff/jtf_top.toml --release -j 6 (6bb0f92):
+  SIGNOFF PASS jtf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.0 is commit 6bb0f92 (tag v1.0), with these runs. `make
+handoff` at 6bb0f92 copied the two new GDS files into build/handoff and
+kept the rest, whose inputs had not changed (29 files, every one listed
+at 6bb0f92 in MANIFEST.tsv).

@@ -13,42 +13,42 @@ pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
 ![Routed jtf_top](doc/images/jtf_top_routed.png)
 
 The picture is the routed top level (3,267.84 x 3,394.86 um) of the closing
-build, signed off at commit 8392e00: the four sectors as grey abstracts, the
+build, signed off at commit 6bb0f92: the four sectors as grey abstracts, the
 top's Metal2 to Metal5 wiring in blue, green, red and violet in the strips
 and channels, and the five TopMetal2 supply taps of each rail (orange). It
 is drawn by `make readme-picture` from the build's 6_final.def.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is commit 8392e00 (tag v1.0).
+Both levels are signed off, and release 1.0 is commit 6bb0f92 (tag v1.0).
 
 - The closing build: `make signoff` in a clean checkout from an empty build
   folder at commit 8f65e27, resumed from its saved stages across sessions.
   Every stage reran whose inputs' content changed; at the end only the
-  top's ECO stage and what follows it had changed (the reset step of
-  commits 8ff147a and 2957ff4; runs/top-closure.rst, sections Closing run
-  and The ECO's reset step).
-  A build from an empty folder at 8392e00 in one go was not made (about
+  top's ECO stage and what follows it (the reset step of commits 8ff147a
+  and 2957ff4) and the sector's GDS (its fill band, 6bb0f92) had changed
+  (runs/top-closure.rst, sections Closing run, The ECO's reset step and
+  The sectors' fill band).
+  A build from an empty folder at 6bb0f92 in one go was not made (about
   nine hours); the flow repeats exactly at its fixed thread counts, as
   the closing run's sector (byte for byte) and the top's global and first
   detailed route (the trial's figures) showed.
-- `make signoff` at 8392e00 on that build: SIGNOFF PASS at jtf_sector (29
+- `make signoff` at 6bb0f92 on that build: SIGNOFF PASS at jtf_sector (29
   checks) and at jtf_top (30 checks), and SIGNOFF AND OWN CHECKS PASS, every
   own check and every bad-input case included.
-- Release 1.0: `signoff run signoff/NAME.toml --release` at 8392e00 on the
+- Release 1.0: `signoff run signoff/NAME.toml --release` at 6bb0f92 on the
   same build, with the locked limits compared: SIGNOFF PASS at jtf_sector
-  (30 checks) and at jtf_top (31 checks). The top's first release run,
-  made beside the sector's sign-off, failed for want of the sector's
-  verdict and was run again once that verdict was in place
-  (runs/top-closure.rst, section Sign-off and release).
-- With the kit's fill extracted (`make fill-timing`, 2957ff4), every level
+  (30 checks) and at jtf_top (31 checks) (runs/top-closure.rst, section
+  The sectors' fill band). The same runs at 8392e00, before the fill band,
+  are recorded in its section Sign-off and release.
+- With the kit's fill extracted (`make fill-timing`, 6bb0f92), every level
   and mode meets setup and hold: flat +0.130 ns setup and +0.042 ns hold.
 - signoff/pending is empty. `make handoff` wrote the hand-off of both levels
   from this build (doc/integration.rst).
 
 ## Targets and measured results
 
-Figures come from the closing build and `make signoff` at commit 8392e00
+Figures come from the closing build and `make signoff` at commit 6bb0f92
 (both levels' sign-off and the own checks), unless the row names another
 run. The top's sign-off figures equal those that `signoff run
 signoff/jtf_top.toml --record` wrote to runs/signoff.csv from the same
@@ -64,27 +64,27 @@ uncertainty, hold at the fast corner.
 | bench on the RTL and the netlists | every run passes | 12 of 12 at the top on the RTL, the synthesized and the final netlists; 2 sector runs at the sector's ports | bench and gatesim checks of the sign-off runs |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30/30 and 19/20; sector 30/30 and 20/20 with its own bench, 28/30 and 17/20 by the chip bench alone (the release bar) | mutants checks of the sign-off and release runs |
 | coverage | 90% of lines and branches | top 99.3% and 98.9%; sector 100% and 100% | coverage checks of the sign-off runs |
-| placed standard cells (no fill, decap or tap; diodes and spares counted) | about 18,000 a sector, 12,000 at the top, 84,000 in the chip (estimates) | sector 31,209 (467 diodes), top 24,329 (2,040 diodes), chip 149,165 | check-layout-targets in `make signoff` at 8392e00 |
-| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 26,874, top 14,468 (its four sectors not counted) | sign-off at 8392e00 (runs/nbins-flow-synthesis.rst for other NBINS) |
+| placed standard cells (no fill, decap or tap; diodes and spares counted) | about 18,000 a sector, 12,000 at the top, 84,000 in the chip (estimates) | sector 31,209 (467 diodes), top 24,329 (2,040 diodes), chip 149,165 | check-layout-targets in `make signoff` at 6bb0f92 |
+| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 26,874, top 14,468 (its four sectors not counted) | sign-off at 6bb0f92 (runs/nbins-flow-synthesis.rst for other NBINS) |
 | die outline | sector at most 2,098,000 um2, top at most 11,094,000 um2 | 1,449.12 x 1,447.74 um and 3,267.84 x 3,394.86 um, fixed at RTL freeze | goals checks of the sign-off runs |
-| sector utilization at the start | 46% | 45.99% | check-layout-targets at 8392e00 |
-| sector slack, every mode at both corners | at least 0 | setup +0.511 ns, hold +0.043 ns; with the kit's fill extracted +0.389 ns and +0.049 ns | sign-off at 8392e00; `make fill-timing` at 2957ff4 (runs/fill-timing.rst) |
-| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS passes, 0 antenna violations | sign-off at 8392e00 |
-| sector static IR drop | at most 0.3% | 0.070% at 32.0 mW | sign-off at 8392e00 |
-| top slack, every mode at three corners | at least 0 | setup +0.158 ns (here_q[53] to lanes[3].u_select.span_q[31]), hold +0.084 ns; with the fill extracted +0.130 ns and +0.077 ns | sign-off at 8392e00; `make fill-timing` at 2957ff4 |
-| top clock tree | port registers within 0.5 ns of their mean, clock slew at most 150 ps | 0.175 ns at most from the mean, clock slew 61.2 ps (33 of 33 items) | sign-off at 8392e00 |
-| skew inside a clock group | at most 150 ps | sector 136 ps (extracted, func slow); top's cluster finder 0.135 ns at the tree stage | sector: check-layout-targets at 8392e00; top: closing run's tree stage at 8f65e27 (runs/top-closure.rst) |
-| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in every mode and corner: setup +0.158 ns, hold +0.107 ns slow and +0.043 ns fast, port-register skew 150 to 272 ps | check-flat-timing in `make signoff` at 8392e00 |
-| flat timing with the kit's fill | at least 0 | setup +0.130 ns, hold +0.042 ns; reset recovery into u_sector1 +0.254 ns (-0.131 ns before the ECO's reset step) | `make fill-timing` at 2957ff4 (runs/fill-timing.rst, section The reset chain's repair) |
-| top DRC, LVS, antennas | clean, no waiver | DRC passes with its density rules, LVS passes, antennas pass; stricter deck: two gates at up to 200.48, none over 220 | sign-off at 8392e00; check-antenna-strict at 8392e00 (runs/top-antenna-strict.rst) |
-| top static IR drop | at most 1.3% | VDD 1.064%, VSS 0.725% (170.7 mW) | sign-off at 8392e00 |
+| sector utilization at the start | 46% | 45.99% | check-layout-targets at 6bb0f92 |
+| sector slack, every mode at both corners | at least 0 | setup +0.511 ns, hold +0.043 ns; with the kit's fill extracted +0.389 ns and +0.049 ns | sign-off at 6bb0f92; `make fill-timing` at 6bb0f92 (runs/fill-timing.rst) |
+| sector DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS passes, 0 antenna violations | sign-off at 6bb0f92 |
+| sector static IR drop | at most 0.3% | 0.070% at 32.0 mW | sign-off at 6bb0f92 |
+| top slack, every mode at three corners | at least 0 | setup +0.158 ns (here_q[53] to lanes[3].u_select.span_q[31]), hold +0.084 ns; with the fill extracted +0.130 ns and +0.077 ns | sign-off at 6bb0f92; `make fill-timing` at 6bb0f92 |
+| top clock tree | port registers within 0.5 ns of their mean, clock slew at most 150 ps | 0.175 ns at most from the mean, clock slew 61.2 ps (33 of 33 items) | sign-off at 6bb0f92 |
+| skew inside a clock group | at most 150 ps | sector 136 ps (extracted, func slow); top's cluster finder 0.135 ns at the tree stage | sector: check-layout-targets at 6bb0f92; top: closing run's tree stage at 8f65e27 (runs/top-closure.rst) |
+| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in every mode and corner: setup +0.158 ns, hold +0.107 ns slow and +0.043 ns fast, port-register skew 150 to 272 ps | check-flat-timing in `make signoff` at 6bb0f92 |
+| flat timing with the kit's fill | at least 0 | setup +0.130 ns, hold +0.042 ns; reset recovery into u_sector1 +0.255 ns (-0.131 ns before the ECO's reset step) | `make fill-timing` at 6bb0f92 (runs/fill-timing.rst, section The reset chain's repair) |
+| top DRC, LVS, antennas | clean, no waiver | DRC passes with its density rules, LVS passes, antennas pass; stricter deck: two gates at up to 200.48, none over 220 | sign-off at 6bb0f92; check-antenna-strict at 6bb0f92 (runs/top-antenna-strict.rst) |
+| top static IR drop | at most 1.3% | VDD 1.064%, VSS 0.725% (170.7 mW) | sign-off at 6bb0f92 |
 | top global route | 0 overflow, no wrapped capacity | 0 before and after repair, no GRT-0114 | closing run at 8f65e27 (runs/top-closure.rst) |
 | top WNS at global route | at least 0 | +0.208 ns on estimates fitted to extraction (0.049 ns above the extracted worst); hold +0.201 ns slow, +0.102 ns fast | closing run at 8f65e27 (runs/top-closure.rst) |
 | global-route estimate against extraction | within about 50 ps | 20 worst paths: mean +0.820 ns before the fit, +0.008 ns after, largest 0.189 ns; closing run's worst 0.049 ns | build jtf_top at 96552d8 (runs/top-estimates.rst); closing run |
-| scan chains | at most 500 flops | sector 8 of at most 368 flops; top 40 of at most 436 | check-layout-targets at 8392e00 |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.68%), 133.7 um; top 329 (1.48%), 132.1 um | check-layout-targets at 8392e00 |
-| decap | at least half of the free sites | sector 70.3%, top 76.9% | check-layout-targets at 8392e00 |
-| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (29 checks), jtf_top SIGNOFF PASS (30 checks); `--release`: jtf_sector SIGNOFF PASS (30), jtf_top SIGNOFF PASS (31) | `make signoff` and the release runs at 8392e00 (runs/top-closure.rst) |
+| scan chains | at most 500 flops | sector 8 of at most 368 flops; top 40 of at most 436 | check-layout-targets at 6bb0f92 |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 518 (1.68%), 133.7 um; top 329 (1.48%), 132.1 um | check-layout-targets at 6bb0f92 |
+| decap | at least half of the free sites | sector 70.3%, top 76.9% | check-layout-targets at 6bb0f92 |
+| sign-off (`signoff run`, full) | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (29 checks), jtf_top SIGNOFF PASS (30 checks); `--release`: jtf_sector SIGNOFF PASS (30), jtf_top SIGNOFF PASS (31) | `make signoff` and the release runs at 6bb0f92 (runs/top-closure.rst) |
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size (NBINS = 32), frozen at commit def26c1
@@ -93,7 +93,7 @@ that pass on the RTL, mutants and coverage above their bars, the
 constraints of both levels for func, shift and bist, the flow that takes
 both levels from synthesis to a routed database, a merged GDS and timing
 views, the sign-off of both levels with every own check (`make signoff` at
-8392e00), timing with the kit's fill at every level, the hand-off views of
+6bb0f92), timing with the kit's fill at every level, the hand-off views of
 both levels (`make handoff`, doc/integration.rst) and release 1.0. No
 locked limit misstates the requirements: the cells limits are ceilings
 against a runaway synthesis, and the requirements' cell counts are
@@ -115,15 +115,13 @@ Open (signoff/pending is empty; these are weaknesses, listed):
   passes of the detailed router that run on one thread at a crowded spot
   where the south strip meets the channel between the south sectors, and
   it cannot resume inside the stage (runs/run-times.rst).
-- DRC of the merged top GDS drawn whole, with no sector taken as a black
-  box, is not clean: a release run that found no sector verdict (it ran
-  beside the sector's sign-off, which empties its folder) counted 2,061
-  fill-to-metal spacing markers (M2Fil.c to M5Fil.c) along the sectors'
-  edges, where the sectors' own fill reaches their outline beside top
-  wires, and 16,384 metal1_pin_Offgrid markers inside u_sector1. Sign-off
-  judges each level with the sector as a signed-off block and passes; the
-  fix (the sector's fill kept 0.42 um inside its outline) has not been
-  made (runs/top-closure.rst, section Sign-off and release).
+- The kit's full DRC deck has not been run on the merged top GDS drawn
+  whole; sign-off runs it with each sector as a signed-off block. Drawn
+  whole at 8392e00 it had found the sectors' fill within 0.42 um of top
+  wires along their edges (2,061 markers), which the fill band of 6bb0f92
+  removes (a probe finds 0 such pairs), and 16,384 metal1_pin_Offgrid
+  markers, which lie in the kit's SRAM layout (1,024 points in each of the
+  16 macros) (runs/top-closure.rst, section The sectors' fill band).
 - Sign-off times the layout without fill. With the fill extracted the
   worst setup slack reads 0.03 ns lower at the top and 0.12 ns lower in
   the sector, and single endpoints lose up to 0.42 ns in the sector and
@@ -137,7 +135,7 @@ the two sign-off runs, and flat timing and the layout targets, which read
 the sign-off netlists and SPEF, after them. Each reads final data only, fails
 when an input is missing, and has a `-cases` target that must see it fail on
 a bad input kept in tests/cases/. Every figure below comes from `make
-signoff` at 8392e00 on the closing build, where every check and every case
+signoff` at 6bb0f92 on the closing build, where every check and every case
 passed, unless the row names another run.
 
 | check | command | result |
@@ -149,7 +147,7 @@ passed, unless the row names another run.
 | utilization, skew, spares, decap, chains, clock slew, no clock gates | `make check-layout-targets` | passes at both levels, every mode and corner (top: 329 spares, 1.48% of 22,293 instances, reach 132.1 um, decap 76.9%, 40 chains of at most 436 flops, no clock gate); the bad database fails on every figure |
 | TopMetal2 spacing | `make check-tm2-spacing` | passes on the merged top GDS (71 TopMetal2 polygons, 0 places too close); the bad GDS fails at its one close pair |
 | stricter antenna deck on the merged top GDS, ratio up to 220 | `make check-antenna-strict` | passes: two gates at up to 200.48, none over 220 (runs/top-antenna-strict.rst); the bad case fails |
-| timing with the kit's fill extracted | `make fill-timing` | 2957ff4, same build: every level and mode meets setup and hold; sector +0.389 ns and +0.049 ns, top +0.130 ns and +0.077 ns, flat +0.130 ns and +0.042 ns (runs/fill-timing.rst) |
+| timing with the kit's fill extracted | `make fill-timing` | 6bb0f92, same build: every level and mode meets setup and hold; sector +0.389 ns and +0.049 ns, top +0.130 ns and +0.077 ns, flat +0.130 ns and +0.042 ns (runs/fill-timing.rst) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes, in CI too; its cases fail |
 
 `make fill-timing` runs on its own (about 20 minutes), outside `make
