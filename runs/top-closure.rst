@@ -350,10 +350,9 @@ Metal2 and 426 on Metal4 where a top wire in a channel runs within 0.42 um
 of a sector's own fill, which reaches the sector's outline. These markers
 were not read one by one, and no sign-off check judges them: the sector's
 own DRC passes on its GDS, and the top's passes with the sector as a black
-box. They are listed as open. A fix would keep the sector's fill 0.42 um
-inside its outline (its GDS, then the top's merged GDS and both levels'
-sign-off again); the offgrid pin shapes in the rotated sector were not
-looked into.
+box. The next section gives the fix (the sector's fill kept inside its
+outline, both GDS files and both levels' sign-off again) and where the
+offgrid pin shapes come from.
 
 The release runs ran from a clean clone at 8392e00 beside the project's
 locked limits, with build/ linked to the closing build, so that lock was
