@@ -422,3 +422,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - 0 DRC markers at both levels
      - SIGNOFF PASS at both levels (29 and 30 checks), SIGNOFF AND OWN CHECKS PASS; --release SIGNOFF PASS (30 and 31 checks)
+   * - make handoff on the closing build (top-closure, section The sectors' fill band; doc/integration.rst)
+     - 8392e00, GDS files again at 6bb0f92
+     - hand-off views, LVS netlists, SDC, SPEF, simulations and manifest of both levels
+     - +0.158 (hand-off func SDC, SPEF and Liberty in an OpenROAD session)
+     - 0
+     - +0.085 fast (same session)
+     - n/a
+     - n/a
+     - 29 files, every one at 6bb0f92 in MANIFEST.tsv; LEF and Liberty byte for byte the flow's views; SCAN PASS 8 and 40 chains, BIST PASS
