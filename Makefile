@@ -19,9 +19,18 @@ help:
 	@echo "hand-off: handoff (GDS, LEF, Liberty, netlists, SPEF, SDC and simulations of both levels into build/handoff)"
 	@echo "options: SECTOR_BUILD=build/jtf_sector_NAME for an experiment, SECTOR_RTL=files"
 
+# NBINS, the track-phi bins per sector, is 32 unless a build sets it
+# (NBINS=24 to 40). Another setting gets build folders of its own and is
+# passed to synthesis as the define that rtl/jtf_defines.svh reads.
+NBINS ?=
+NBINS_SUFFIX := $(if $(NBINS),_n$(NBINS))
+NBINS_DEFINE := $(if $(NBINS),-D JTF_NBINS=$(NBINS))
+NBINS_STAMP := $(if $(NBINS), nbins $(NBINS))
+export NBINS_DEFINE
+
 # jtf_sector
 
-SECTOR_BUILD ?= build/jtf_sector
+SECTOR_BUILD ?= build/jtf_sector$(NBINS_SUFFIX)
 SECTOR_B := $(SECTOR_BUILD)
 SECTOR_FLOW := flow/jtf_sector
 SECTOR_SDC := constraints/jtf_sector.sdc
@@ -77,7 +86,7 @@ SECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SECTOR_ORFS_RESULTS := $(SECTOR_B)/orfs/results/$(PLATFORM)/jtf_sector/base
 
 $(SECTOR_B)/stamps/synth: FORCE
-	$(call content_stamp,$(SECTOR_RTL) $(SECTOR_FLOW)/config.mk flow/common/platform.mk,$(SECTOR_RTL) threads $(NUM_CORES),$(SECTOR_B)/1_synth.v)
+	$(call content_stamp,$(SECTOR_RTL) rtl/jtf_defines.svh $(SECTOR_FLOW)/config.mk flow/common/platform.mk,$(SECTOR_RTL) threads $(NUM_CORES)$(NBINS_STAMP),$(SECTOR_B)/1_synth.v)
 
 $(SECTOR_B)/1_synth.v: $(SECTOR_B)/stamps/synth
 	@mkdir -p $(SECTOR_B)/logs $(SECTOR_B)/reports
@@ -273,6 +282,29 @@ ci-function:
 	  top=0; signoff run signoff/jtf_top.toml -j 4 --only $(CI_FUNCTION) --out $(CI_OUT)/jtf_top > $(CI_OUT)/jtf_top.log 2>&1 || top=$$?; \
 	  sector=0; wait $$job || sector=$$?; \
 	  cat $(CI_OUT)/jtf_sector.log $(CI_OUT)/jtf_top.log; \
+	  [ $$sector = 0 ] && [ $$top = 0 ]
+
+# Another setting of NBINS is checked through design descriptions that add
+# its define to the default ones (build/nbins/nNN), with the function checks
+# of both levels side by side: make function-nbins NBINS=24
+NBINS_OUT = build/nbins/n$(NBINS)
+FUNCTION_CHECKS ?= design,bench,coverage,mutants
+FUNCTION_CORES ?= 4
+
+.PHONY: nbins-designs function-nbins
+nbins-designs:
+	@[ -n "$(NBINS)" ] || { echo "nbins-designs: give NBINS"; exit 1; }
+	@mkdir -p $(NBINS_OUT)
+	jq --arg nbins $(NBINS) '.defines = {"JTF_NBINS": $$nbins}' design.json > $(NBINS_OUT)/design.json
+	jq --arg nbins $(NBINS) '.defines = {"JTF_NBINS": $$nbins}' designs/jtf_sector.json > $(NBINS_OUT)/jtf_sector.json
+
+function-nbins: nbins-designs
+	signoff run signoff/jtf_sector.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) -D design=$(NBINS_OUT)/jtf_sector.json \
+	  --out $(NBINS_OUT)/signoff/jtf_sector > $(NBINS_OUT)/jtf_sector.log 2>&1 & job=$$!; \
+	  top=0; signoff run signoff/jtf_top.toml -j $(FUNCTION_CORES) --only $(FUNCTION_CHECKS) -D design=$(NBINS_OUT)/design.json \
+	    --out $(NBINS_OUT)/signoff/jtf_top > $(NBINS_OUT)/jtf_top.log 2>&1 || top=$$?; \
+	  sector=0; wait $$job || sector=$$?; \
+	  cat $(NBINS_OUT)/jtf_sector.log $(NBINS_OUT)/jtf_top.log; \
 	  [ $$sector = 0 ] && [ $$top = 0 ]
 
 ci-early: $(SECTOR_B)/3_place.odb $(SECTOR_B)/views/jtf_sector.lef top-synth

@@ -28,7 +28,9 @@
     "rtl/jtf_candidate_output.sv",
     "rtl/jtf_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -12,7 +12,9 @@
     "rtl/jtf_map_output.sv",
     "rtl/jtf_sector.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

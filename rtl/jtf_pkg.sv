@@ -1,6 +1,6 @@
 package jtf_pkg;
-
-  localparam int NBINS = 32;
+`include "jtf_defines.svh"
+  localparam int NBINS = `JTF_NBINS;
   localparam int NCURV = 16;
   localparam int NSL = 4;
   localparam int NSECTORS = 4;

@@ -1,6 +1,10 @@
 include = "signoff/jtf_sector.limits.toml"
-design = "designs/jtf_sector.json"
+design = "$design"
 patience = 4
+
+# a setting of NBINS other than the default: -D design=build/nbins/nNN/jtf_sector.json (make nbins-designs)
+[vars]
+design = "designs/jtf_sector.json"
 
 [files]
 synth = "build/jtf_sector/1_synth.v"

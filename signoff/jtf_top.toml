@@ -1,9 +1,11 @@
 include = "signoff/jtf_top.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 6
 
-# build folders: -D top_build=... and -D sector_views=... for a trial build
+# build folders: -D top_build=... and -D sector_views=... for a trial build, and
+# -D design=build/nbins/nNN/design.json for another setting of NBINS
 [vars]
+design = "design.json"
 top_build = "build/jtf_top"
 sector_views = "build/jtf_sector/views"
 sector_gds = "build/jtf_sector/6_final.gds"

@@ -22,6 +22,8 @@ export CORNERS = slow fast
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export VERILOG_DEFINES = $(NBINS_DEFINE)
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 

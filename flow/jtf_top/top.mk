@@ -1,6 +1,6 @@
 # jtf_top
 
-TOP_BUILD ?= build/jtf_top
+TOP_BUILD ?= build/jtf_top$(NBINS_SUFFIX)
 TOP_FLOW ?= flow/jtf_top
 TOP_SDC := constraints/jtf_top.sdc
 
@@ -79,7 +79,7 @@ TOP_ORFS_REPORTS = $(TOP_BUILD)/orfs/reports/ihp-sg13g2/jtf_top/base
 # The sector's views are built before the top's first stage and every top
 # stamp hashes them.
 $(TOP_BUILD)/stamps/synth: FORCE $(TOP_SECTOR)
-	$(call top_stamp,$(TOP_SYNTH_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.py flow/common/platform.mk $(TOP_SDC) $(TOP_SECTOR_LEF) $(TOP_SECTOR_TYP_LIB),$(TOP_SYNTH_RTL) threads $(TOP_THREADS),$(TOP_BUILD)/1_synth.v)
+	$(call top_stamp,$(TOP_SYNTH_RTL) rtl/jtf_defines.svh $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.py flow/common/platform.mk $(TOP_SDC) $(TOP_SECTOR_LEF) $(TOP_SECTOR_TYP_LIB),$(TOP_SYNTH_RTL) threads $(TOP_THREADS) $(NBINS_STAMP),$(TOP_BUILD)/1_synth.v)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
