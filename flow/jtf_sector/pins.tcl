@@ -62,7 +62,9 @@ set south_pins [concat [bits seg_phi 35 18] [bits seg_valid 3 2] \
 place_column $south_pins 0 $channel_south $pin_pitch_west
 
 # map and clock on the east edge, the clock in the middle of the map pins
-set map_pins [concat [bits map_beat 21] core_clk map_frame [bits map_beat 42 22]]
+set map_width [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {map_beat\[*}]]
+set map_half [expr {($map_width + 1) / 2}]
+set map_pins [concat [bits map_beat [expr {$map_half - 1}]] core_clk map_frame [bits map_beat [expr {$map_width - 1}] $map_half]]
 place_column $map_pins $die_width [expr {$die_height / 2}] $pin_pitch_east
 
 # Halo pins over the road array, one group of twelve for each curvature column.
