@@ -1,110 +1,151 @@
-Flow synthesis of jtf_sector over NBINS
-=======================================
+Flow synthesis of both levels over NBINS
+========================================
 
-The trial synthesis over NBINS (run record "Trial synthesis of jtf_sector
-over NBINS") used plain Yosys and ABC on the slow Liberty and counted 16,081
-to 18,106 cells at NBINS = 32. The flow's own synthesis of the same setting
-gives 26,878 cells, so the sector RTL at commit ce5899d was taken through
-the flow's synthesis again at NBINS = 24, 28 and 32 to see where its count
-lands against the specification's estimate of 18,000 cells a sector. The
-RTL is not changed and NBINS stays 32.
+NBINS is set for a whole build by the define JTF_NBINS, whose default of 32
+stands in rtl/jtf_defines.svh. ``make NBINS=N`` passes it to synthesis and
+builds in folders of its own (build/jtf_sector_nN, build/jtf_top_nN). Both
+levels were synthesized by the Makefile's own rules at NBINS = 24, 28, 32, 36
+and 40 (commit c3bd929 for the sweep, with the sector's pin script of that
+commit), to see which setting puts the chip nearest the requirements'
+estimate of about 84,000 standard cells (18,000 a sector and 12,000 of the
+top's own). The RTL is not changed and the default stays 32.
 
-Copies of the ten sector files were made outside the checkout
-(/var/cache/jtf/nbins/rtl_24, rtl_28, rtl_32) in the order of the design's
-file list, with only the NBINS line of jtf_pkg changed. Each copy was
-synthesized by the Makefile's own rule (ORFS synthesis with
-flow/jtf_sector/config.mk, the slang frontend and the area ABC script at
-8,317 ps) into its own build folder, one thread each::
+The top's synthesis reads the sector as a cell of the sector's timing view,
+so each setting first took the sector through placement and wrote its views
+from the placed database, as CI does::
 
-  make sector-synth SECTOR_BUILD=build/nbins/n24 NUM_CORES=1 \
-    SECTOR_RTL="/var/cache/jtf/nbins/rtl_24/jtf_pkg.sv ... /var/cache/jtf/nbins/rtl_24/jtf_sector.sv"
+  make sector-abstract NBINS=24 SECTOR_ABSTRACT_SOURCE=3_place.odb
+  make top-synth NBINS=24 SECTOR_ABSTRACT_SOURCE=3_place.odb
 
-The 32 copy is the control. Its netlist (build/nbins/n32/1_synth.v) is
-identical byte for byte to build/jtf_sector/1_synth.v, and its
-reports/synth_stat.txt has the same content. Each synthesis took under 35 s.
+The default build (no NBINS) ran the same two targets.
+
+Release 1.0 unchanged
+---------------------
+
+Release 1.0's sources (commit 6bb0f92; commit 4778b99, whose checkout was
+used, differs from it in documents only) were synthesized again in a second
+checkout, and the top there was given the views of the default sector of
+this sweep. At the default setting the new sources give the same netlists
+byte for byte.
+
+.. list-table:: 1_synth.v at NBINS = 32
+   :header-rows: 1
+
+   * - level
+     - release 1.0 sources
+     - sources with the define (b318b78)
+   * - jtf_sector
+     - be667f1325b936eeb9ec7991d53ff6776fd52c33207a1fbf5b1c5809480dc8bc
+     - the same
+   * - jtf_top
+     - 709f841782f909926fd2d07a246ebe0d214da0753b17ff590b0984ca884c1da8
+     - the same
+
+The sector's synth_stat.txt is also the same, and its placed database
+counts 29,430 cells as in the closing build. The sector's pin script was
+changed at c3bd929 to read the map beat width from the block's ports
+(below); at the default setting its pins database is byte for byte the one
+that the old script wrote.
 
 Results
 -------
 
-The cell counts are those of reports/synth_stat.txt and include the four
-SRAMs. Buffers are every sg13g2_buf_* cell in that report. At each setting
-204 of them are sg13g2_buf_1 cells added by the insbuf step after ABC (they
-drive output port bits and are numbered after the tie cells), and the rest
-come from ABC. The floorplan stage removes all of them, as its log in
-build/jtf_sector shows::
+Cells are the standard cells of reports/synth_stat.txt, without the four
+SRAMs of a sector and the four sector cells of the top. Buffers are the
+sg13g2_buf_* cells, which the floorplan stage removes before placement
+(runs of commit ce5899d: "Removed 2996 buffers" at NBINS = 32), so the
+count without them is what goes on to placement. Standard-cell area is the
+chip area less the macros (150,102.4 um2 an SRAM, and the area of the
+sector's view at that setting in the top). The chip's total is four
+sectors and the top.
 
-  [INFO RSZ-0042] Inserted 8 tie sg13g2_tielo instances.
-  [INFO RSZ-0042] Inserted 393 tie sg13g2_tiehi instances.
-  [INFO RSZ-0026] Removed 2996 buffers.
-
-The column without buffers is therefore the netlist that goes on to
-placement, before tie repair. The standard-cell area is the chip area less
-four SRAMs of 150,102.4 um2.
-
-.. list-table:: Flow synthesis, build/nbins/nNN, commit ce5899d
+.. list-table:: Flow synthesis, build/jtf_sector_nN and build/jtf_top_nN
    :header-rows: 1
 
    * - NBINS
-     - cells
-     - flops
-     - buffers (of them ABC)
-     - cells without buffers
-     - standard-cell area (um2)
-     - chip area (um2)
+     - sector cells (without buffers)
+     - sector flops
+     - sector cell area (um2)
+     - top cells (without buffers)
+     - top flops
+     - top cell area (um2)
+     - chip cells (without buffers)
    * - 24
-     - 20,958
+     - 20,954 (18,612)
      - 2,356
-     - 2,342 (2,138)
-     - 18,616
      - 262,077
-     - 862,487
+     - 12,118 (10,837)
+     - 2,366
+     - 202,476
+     - 95,934 (85,285)
    * - 28
-     - 24,049
+     - 24,045 (21,258)
      - 2,650
-     - 2,787 (2,583)
-     - 21,262
      - 298,251
-     - 898,661
+     - 13,088 (11,664)
+     - 2,558
+     - 218,899
+     - 109,268 (96,696)
    * - 32
-     - 26,878
+     - 26,874 (23,878)
      - 2,943
-     - 2,996 (2,792)
-     - 23,882
      - 338,761
-     - 939,171
+     - 14,468 (12,922)
+     - 2,758
+     - 238,100
+     - 121,964 (108,434)
+   * - 36
+     - 30,132 (26,834)
+     - 3,240
+     - 370,593
+     - 15,793 (14,052)
+     - 2,942
+     - 255,991
+     - 136,321 (121,388)
+   * - 40
+     - 36,526 (29,628)
+     - 3,534
+     - 439,889
+     - 16,473 (14,726)
+     - 3,134
+     - 270,318
+     - 162,577 (133,238)
 
-The sector placement record gives about 2,950 ABC buffers for the netlist of
-commit 9f5e21d (26,882 cells). That figure is not reproduced here. At this
-commit the report has 2,996 buffers, which is exactly the floorplan's count
-of removed buffers, and 2,792 of them are ABC's.
-
-For comparison, the built sector (build/jtf_sector, whose synthesis stamp
-holds the same source hashes) carries 24,277 standard cells and the four
-SRAMs into placement (reports/floorplan.txt: cells 24281). Its placed
-database 3_place.odb holds 29,124 standard cells, 306 antenna diodes and the
-four SRAMs. The log's "Total cells: 29430" counts the standard cells and
-the diodes. Of those standard cells, 4,337 are buffers (4,196 from repair,
-67 channel bridges and 74 spares) and 592 are spare cells with their tie
-cells. The final database 6_final.odb
-holds 30,742 standard cells besides 467 diodes and 68,831 fill and decap
-cells. These counts were read from the databases by instance master.
+The sector's floorplan sizes its outline for 46% utilization, so the
+outline follows the setting: 1,392.0 x 1,391.0 um at 24, 1,420.8 x 1,421.3
+at 28, 1,449.1 x 1,447.7 at 32, 1,478.4 x 1,478.0 at 36 and 1,507.7 x
+1,504.4 at 40 (logs/2_1_floorplan.log). Placement met setup at every
+setting (wns max 0.00 in logs/3_place.log) and counted 23,190, 26,264,
+29,430, 33,003 and 36,254 cells.
 
 Finding
 -------
 
-NBINS = 24 puts the flow's count nearest 18,000 cells a sector, both with
-the buffers (20,958, 16% over) and without them (18,616, 3% over). Each
-step of four bins adds about 2,600 cells without buffers and 2,800 to 3,100
-with them, so no setting in the accepted range of 24 to 40 reaches 18,000
-by either count. This is a measurement only and no setting was changed.
+NBINS = 24 puts the chip nearest 84,000 cells, at 95,934 with buffers (14%
+over) and 85,285 without them (1.5% over). It also puts the sector nearest
+18,000 (20,954 and 18,612). The top comes nearest 12,000 at 24 with buffers
+(12,118) and at 28 without them (11,664, against 10,837 at 24). Each step
+of four bins adds about 2,700 to 3,000 cells a sector without buffers. At
+40, ABC gives the sector 6,898 buffers against 3,298 at 36, so its count
+with buffers jumps by 6,400.
+
+The pin script
+--------------
+
+The first sweep stopped in the sector's pin stage at every setting but 32
+("Pins {map_beat[32]} for place_pin command were not found" at 24, "ports
+without a pin: {map_beat[43]} ..." at 36 and 40), because the script
+listed the 43 map beat bits of NBINS = 32. It now counts the block's
+map_beat ports and places the lower half, the clock, the frame and the
+upper half as before.
 
 Not run
 -------
 
-- No floorplan, placement or timing at NBINS = 24 or 28, so the placed
-  count, the map channel use and the timing at those settings are not known.
-- NBINS = 36 and 40 were not synthesized.
-- Why the flow's synthesis counts 8,772 cells more than the trial's delay
-  mapping at NBINS = 32 (26,878 against 18,106) was not examined.
-- The synthesis log does not print insbuf's count. The 204 port buffers
-  were found in the netlists by instance numbering and by what they drive.
+- No clock tree, routing or sign-off at any setting but 32, and no top
+  placement at any setting, so the as-placed chip count and the timing of
+  the other settings are not known.
+- The sector's views for the top's synthesis come from the placed
+  database, not the final one that a release uses. The top's netlist at 32
+  was compared only on such views.
+- Why ABC's buffer count doubles between 36 and 40 was not examined.
