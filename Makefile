@@ -23,6 +23,11 @@ help:
 # (NBINS=24 to 40). Another setting gets build folders of its own and is
 # passed to synthesis as the define that rtl/jtf_defines.svh reads.
 NBINS ?=
+ifneq ($(NBINS),)
+ifeq ($(filter 24 28 32 36 40,$(NBINS)),)
+$(error NBINS is a multiple of four from 24 to 40, not $(NBINS))
+endif
+endif
 NBINS_SUFFIX := $(if $(NBINS),_n$(NBINS))
 NBINS_DEFINE := $(if $(NBINS),-D JTF_NBINS=$(NBINS))
 NBINS_STAMP := $(if $(NBINS), nbins $(NBINS))

@@ -13,9 +13,12 @@ sector partitions (jtf_sector, instances u_sector0 to u_sector3) under a top
 level (jtf_top). Each sector has one RM_IHPSG13_1P_512x64_c2_bm_bist SRAM per
 superlayer and about 18,000 standard cells, and the top has about 12,000
 cells of its own. NBINS, the number of track-phi bins per sector, is 32
-(package jtf_pkg). The ports, the registers and every rule that a testbench
-checks are given in the chapter Interface, which this chapter does not
-repeat.
+(package jtf_pkg). A build may set it to 24, 28, 36 or 40 instead, through
+the define JTF_NBINS that rtl/jtf_defines.svh reads (``make NBINS=24``). It
+must be a multiple of four, because the top counts cluster starts in units
+of two bins and splits each sector's bins of a class into two halves. The
+ports, the registers and every rule that a testbench checks are given in the
+chapter Interface, which this chapter does not repeat.
 
 Function
 --------

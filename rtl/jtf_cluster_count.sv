@@ -20,7 +20,7 @@ module jtf_cluster_count
     return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
   endfunction
 
-  // carry-save count, written for the eight units of a half group at 32 bins
+  // carry-save count of up to eight units, the half group of 32 bins or fewer
   function automatic logic [3:0] half_count(input logic [7:0] bits);
     logic [1:0] first;
     logic [1:0] second;
@@ -35,6 +35,16 @@ module jtf_cluster_count
     twos = full_add(first[1], second[1], third[1]);
     carry = {twos[0] & ones[1], twos[0] ^ ones[1]};
     return {twos[1] & carry[1], twos[1] ^ carry[1], carry[0], ones[0]};
+  endfunction
+
+  // plain count for the nine or ten units of a half group at 36 or 40 bins
+  function automatic logic [HALFW-1:0] wide_count(input logic [HALFUNITS-1:0] bits);
+    logic [HALFW-1:0] count;
+    count = '0;
+    for (int i = 0; i < HALFUNITS; i++) begin
+      count = count + HALFW'(bits[i]);
+    end
+    return count;
   endfunction
 
   logic [NGROUPS-1:0][GROUPUNITS-1:0] occupied;
@@ -57,8 +67,13 @@ module jtf_cluster_count
     logic [1:0][HALFW-1:0] half;
     logic [GROUPW-1:0] total;
 
-    assign half[0] = half_count(8'(occupied[g][HALFUNITS-1:0]));
-    assign half[1] = half_count(8'(occupied[g][GROUPUNITS-1:HALFUNITS]));
+    if (HALFUNITS <= 8) begin : narrow
+      assign half[0] = half_count(8'(occupied[g][HALFUNITS-1:0]));
+      assign half[1] = half_count(8'(occupied[g][GROUPUNITS-1:HALFUNITS]));
+    end else begin : wide
+      assign half[0] = wide_count(occupied[g][HALFUNITS-1:0]);
+      assign half[1] = wide_count(occupied[g][GROUPUNITS-1:HALFUNITS]);
+    end
 
     // a full class has no start of its own and counts once, in the lower half of its first group
     if (g % NSECTORS == 0) begin : class_first
