@@ -5,8 +5,8 @@ NBINS is set for a whole build by the define JTF_NBINS, whose default of 32
 stands in rtl/jtf_defines.svh. ``make NBINS=N`` passes it to synthesis and
 builds in folders of its own (build/jtf_sector_nN, build/jtf_top_nN). Both
 levels were synthesized by the Makefile's own rules at NBINS = 24, 28, 32, 36
-and 40 (commit c3bd929 for the sweep, with the sector's pin script of that
-commit), to see which setting puts the chip nearest the requirements'
+and 40 (commit c3bd929, and c13f929 for the top at 36 and 40, below), to
+see which setting puts the chip nearest the requirements'
 estimate of about 84,000 standard cells (18,000 a sector and 12,000 of the
 top's own). The RTL is not changed and the default stays 32.
 
@@ -98,18 +98,18 @@ sectors and the top.
      - 30,132 (26,834)
      - 3,240
      - 370,593
-     - 15,793 (14,052)
+     - 16,737 (14,944)
      - 2,942
-     - 255,991
-     - 136,321 (121,388)
+     - 262,659
+     - 137,265 (122,280)
    * - 40
      - 36,526 (29,628)
      - 3,534
      - 439,889
-     - 16,473 (14,726)
+     - 16,855 (15,071)
      - 3,134
-     - 270,318
-     - 162,577 (133,238)
+     - 274,505
+     - 162,959 (133,583)
 
 The sector's floorplan sizes its outline for 46% utilization, so the
 outline follows the setting: 1,392.0 x 1,391.0 um at 24, 1,420.8 x 1,421.3
@@ -132,12 +132,26 @@ with buffers jumps by 6,400.
 The pin script
 --------------
 
-The first sweep stopped in the sector's pin stage at every setting but 32
+The first sweep stopped in the sector's pin stage at 24, 28, 36 and 40
 ("Pins {map_beat[32]} for place_pin command were not found" at 24, "ports
 without a pin: {map_beat[43]} ..." at 36 and 40), because the script
 listed the 43 map beat bits of NBINS = 32. It now counts the block's
 map_beat ports and places the lower half, the clock, the frame and the
 upper half as before.
+
+The cluster count at 36 and 40
+------------------------------
+
+The top's cluster count adds up run starts in units of two bins, half a
+sector's group at a time, with a carry-save adder written for the eight
+units of a half at 32 bins. Its input was cut to eight bits, so at 36 and 40
+bins (nine and ten units) the starts in the last units of each half were
+dropped, and the group offsets that place the candidates came out short.
+This was found by reading the RTL for this sweep. Commit c13f929 counts a
+half of more than eight units with a plain sum and leaves the carry-save
+count for 32 bins or fewer. The top's netlist at 32 is the same byte for
+byte after the change (709f8417...), and at 36 and 40 the top has 944 and
+382 more cells than before it. The table gives the counts after it.
 
 Not run
 -------
