@@ -52,16 +52,17 @@ Match and map
 A road matches when at least three or four superlayers hit it, with the
 threshold set per sector by THRESHOLD. For the edge bins the hits include the
 halo that the neighbours send. Class k of a bin is the OR of the matches of
-curvature bins 4k to 4k + 3, so a sector's map has 4 NBINS bits (128). The
-sector sends it to the top in three beats of MAPW = 43 bits (Interface,
+curvature bins 4k to 4k + 3, so a sector's map has 4 NBINS bits (128 at 32
+bins). The sector sends it to the top in three beats of MAPW bits, 43 at 32
+bins (Interface,
 sections Halo ports and Map beats).
 
 Clusters
 ~~~~~~~~
 
-The top joins the four maps into a ring of 4 NBINS = 128 bins in each class.
+The top joins the four maps into a ring of 4 NBINS bins in each class.
 A cluster is a maximal run of matched bins in one class, and it may cross a
-sector edge or the wrap from bin 127 to bin 0. Its position is the run's
+sector edge or the wrap from bin 4 NBINS - 1 to bin 0. Its position is the run's
 centre in half-bins, and a run longer than four bins is placed by its first
 four. At most eight clusters are kept, in class-then-bin order, and places
 without a cluster are zero (Interface, section Candidate output).
