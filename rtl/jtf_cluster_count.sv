@@ -3,9 +3,10 @@ module jtf_cluster_count
 #(
   localparam int NCLASS = 4,
   localparam int NCAND = 8,
-  localparam int NUNITS = RINGBINS / 2,
-  localparam int GROUPUNITS = NBINS / 2,
-  localparam int HALFUNITS = GROUPUNITS / 2,
+  localparam int GROUPUNITS = (NBINS + 1) / 2,
+  localparam int NUNITS = NSECTORS * GROUPUNITS,
+  localparam int HALFUNITS = LOWBINS / 2,
+  localparam int HIGHUNITS = GROUPUNITS - HALFUNITS,
   localparam int NGROUPS = NCLASS * NSECTORS,
   localparam int HALFW = $clog2(HALFUNITS + 1),
   localparam int GROUPW = $clog2(GROUPUNITS + 1)
@@ -37,7 +38,7 @@ module jtf_cluster_count
     return {twos[1] & carry[1], twos[1] ^ carry[1], carry[0], ones[0]};
   endfunction
 
-  // plain count for the nine or ten units of a half group at 36 or 40 bins
+  // plain count for the nine or ten units of a lower half from 33 bins on
   function automatic logic [HALFW-1:0] wide_count(input logic [HALFUNITS-1:0] bits);
     logic [HALFW-1:0] count;
     count = '0;
@@ -49,16 +50,21 @@ module jtf_cluster_count
 
   logic [NGROUPS-1:0][GROUPUNITS-1:0] occupied;
 
-  // run starts, one unit per pair of bins, and one group per sector and class
+  // run starts, one unit per pair of bins from the first bin of a sector, and one group per sector and
+  // class; with an odd NBINS the last unit of a group holds one bin
   for (genvar k = 0; k < NCLASS; k++) begin : class_starts
     assign full[k] = &class_map[k];
 
     for (genvar u = 0; u < NUNITS; u++) begin : unit
-      localparam int BIN = 2 * u;
+      localparam int BIN = NBINS * (u / GROUPUNITS) + 2 * (u % GROUPUNITS);
       localparam int PREV = (BIN + RINGBINS - 1) % RINGBINS;
 
-      assign occupied[k*NSECTORS+u/GROUPUNITS][u%GROUPUNITS] = (class_map[k][BIN] & ~class_map[k][PREV])
-                                                             | (class_map[k][BIN+1] & ~class_map[k][BIN]);
+      if (2 * (u % GROUPUNITS) + 1 < NBINS) begin : pair
+        assign occupied[k*NSECTORS+u/GROUPUNITS][u%GROUPUNITS] = (class_map[k][BIN] & ~class_map[k][PREV])
+                                                               | (class_map[k][BIN+1] & ~class_map[k][BIN]);
+      end else begin : single
+        assign occupied[k*NSECTORS+u/GROUPUNITS][u%GROUPUNITS] = class_map[k][BIN] & ~class_map[k][PREV];
+      end
     end
   end
 
@@ -72,7 +78,7 @@ module jtf_cluster_count
       assign half[1] = half_count(8'(occupied[g][GROUPUNITS-1:HALFUNITS]));
     end else begin : wide
       assign half[0] = wide_count(occupied[g][HALFUNITS-1:0]);
-      assign half[1] = wide_count(occupied[g][GROUPUNITS-1:HALFUNITS]);
+      assign half[1] = wide_count(HALFUNITS'(occupied[g][GROUPUNITS-1:HALFUNITS]));
     end
 
     // a full class has no start of its own and counts once, in the lower half of its first group

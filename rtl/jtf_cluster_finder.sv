@@ -4,11 +4,11 @@ module jtf_cluster_finder
   localparam int NCLASS = 4,
   localparam int NCAND = 8,
   localparam int NLANES = NCAND / 2,
-  localparam int WINDOW = NBINS + 4,
+  localparam int WINDOW = 2 * LOWBINS + 4,
   localparam int NGROUPS = NCLASS * NSECTORS,
   localparam int LEVELS = $clog2(NGROUPS),
   localparam int RANKW = $clog2(NCAND),
-  localparam int HALFW = $clog2(NBINS / 4 + 1)
+  localparam int HALFW = $clog2(LOWBINS / 2 + 1)
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,

@@ -4,14 +4,15 @@ module jtf_cluster_select
   parameter int LANE = 0,
   localparam int NCLASS = 4,
   localparam int NCAND = 8,
-  localparam int HALFUNITS = NBINS / 4,
-  localparam int WINDOW = NBINS + 4,
-  localparam int HALFWINDOW = NBINS / 2 + 4,
+  localparam int HALFUNITS = LOWBINS / 2,
+  localparam int HIGHBINS = NBINS - LOWBINS,
+  localparam int WINDOW = 2 * LOWBINS + 4,
+  localparam int HALFWINDOW = LOWBINS + 4,
   localparam int NGROUPS = NCLASS * NSECTORS,
   localparam int GROUPW = $clog2(NGROUPS),
   localparam int RANKW = $clog2(NCAND),
   localparam int HALFW = $clog2(HALFUNITS + 1),
-  localparam int SPANW = $clog2(NBINS + 2)
+  localparam int SPANW = $clog2(2 * LOWBINS + 2)
 ) (
   input  logic                           core_clk,
   input  logic                           rst_n,
@@ -105,14 +106,16 @@ module jtf_cluster_select
   assign half = upper_q ? span_q[WINDOW-1:WINDOW-HALFWINDOW] : span_q[HALFWINDOW-1:0];
   assign half_full = span_full_q & ~upper_q;
   assign group_class = 2'(group_q / GROUPW'(NSECTORS));
-  assign half_base = POSW'(2 * NBINS) * POSW'(group_q % GROUPW'(NSECTORS)) + (upper_q ? POSW'(NBINS) : '0);
+  assign half_base = POSW'(2 * NBINS) * POSW'(group_q % GROUPW'(NSECTORS)) + (upper_q ? POSW'(2 * LOWBINS) : '0);
 
   // starts and clipped run lengths inside the half, whose bin b is half[b+1]
   for (genvar b = 0; b < 2 * HALFUNITS; b++) begin : bin
     if (b == 0) begin : first
       assign start[b] = (half[b+1] & ~half[b]) | half_full;
-    end else begin : other
+    end else if (b < HIGHBINS) begin : other
       assign start[b] = half[b+1] & ~half[b];
+    end else begin : lower_only
+      assign start[b] = half[b+1] & ~half[b] & ~upper_q;
     end
 
     assign reach[b][1] = half[b+2] & half[b+3];

@@ -7,6 +7,7 @@ package jtf_pkg;
   localparam int MAPBITS = 4 * NBINS;
   localparam int MAPW = (MAPBITS + 2) / 3;
   localparam int RINGBINS = NSECTORS * NBINS;
+  localparam int LOWBINS = 2 * ((NBINS + 3) / 4);
   localparam int POSW = 9;
 
 endpackage
