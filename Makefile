@@ -24,8 +24,8 @@ help:
 # passed to synthesis as the define that rtl/jtf_defines.svh reads.
 NBINS ?=
 ifneq ($(NBINS),)
-ifeq ($(filter 24 28 32 36 40,$(NBINS)),)
-$(error NBINS is a multiple of four from 24 to 40, not $(NBINS))
+ifeq ($(filter $(shell seq 24 40),$(NBINS)),)
+$(error NBINS is 24 to 40, not $(NBINS))
 endif
 endif
 NBINS_SUFFIX := $(if $(NBINS),_n$(NBINS))
@@ -271,23 +271,32 @@ signoff:
 	  if [ $$status = 0 ]; then echo "SIGNOFF AND OWN CHECKS PASS"; fi; \
 	  exit $$status
 
-# continuous integration: function checks with coverage at both levels, the sector through
-# global route with the floorplan check, and early sign-off at both levels
+# continuous integration: function checks with coverage and mutants at both levels, at the
+# default NBINS and at 24, the sector through global route with the floorplan check, and early
+# sign-off at both levels
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-early
 ci: ci-function sector-ci ci-early
 
-# The two levels run side by side, four jobs each.
-CI_FUNCTION := lock,design,bench,coverage,mutants
+# The two levels run side by side at the default NBINS and at 24, the
+# setting that the flow's synthesis puts nearest the estimates, with the
+# locked limits compared once.
+CI_FUNCTION := design,bench,coverage,mutants
+CI_NBINS := 24
 ci-function:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/jtf_sector.toml -j 4 --only $(CI_FUNCTION) --out $(CI_OUT)/jtf_sector > $(CI_OUT)/jtf_sector.log 2>&1 & job=$$!; \
-	  top=0; signoff run signoff/jtf_top.toml -j 4 --only $(CI_FUNCTION) --out $(CI_OUT)/jtf_top > $(CI_OUT)/jtf_top.log 2>&1 || top=$$?; \
-	  sector=0; wait $$job || sector=$$?; \
-	  cat $(CI_OUT)/jtf_sector.log $(CI_OUT)/jtf_top.log; \
-	  [ $$sector = 0 ] && [ $$top = 0 ]
+	@$(MAKE) --no-print-directory nbins-designs NBINS=$(CI_NBINS)
+	signoff run signoff/jtf_sector.toml -j 4 --only lock,$(CI_FUNCTION) --out $(CI_OUT)/jtf_sector > $(CI_OUT)/jtf_sector.log 2>&1 & sector=$$!; \
+	  signoff run signoff/jtf_top.toml -j 4 --only lock,$(CI_FUNCTION) --out $(CI_OUT)/jtf_top > $(CI_OUT)/jtf_top.log 2>&1 & top=$$!; \
+	  signoff run signoff/jtf_sector.toml -j 3 --only $(CI_FUNCTION) -D design=build/nbins/n$(CI_NBINS)/jtf_sector.json \
+	    --out $(CI_OUT)/jtf_sector_n$(CI_NBINS) > $(CI_OUT)/jtf_sector_n$(CI_NBINS).log 2>&1 & sector_nbins=$$!; \
+	  signoff run signoff/jtf_top.toml -j 3 --only $(CI_FUNCTION) -D design=build/nbins/n$(CI_NBINS)/design.json \
+	    --out $(CI_OUT)/jtf_top_n$(CI_NBINS) > $(CI_OUT)/jtf_top_n$(CI_NBINS).log 2>&1 & top_nbins=$$!; \
+	  status=0; for job in $$sector $$top $$sector_nbins $$top_nbins; do wait $$job || status=1; done; \
+	  cat $(CI_OUT)/jtf_sector.log $(CI_OUT)/jtf_top.log $(CI_OUT)/jtf_sector_n$(CI_NBINS).log $(CI_OUT)/jtf_top_n$(CI_NBINS).log; \
+	  exit $$status
 
 # Another setting of NBINS is checked through design descriptions that add
 # its define to the default ones (build/nbins/nNN), with the function checks

@@ -13,10 +13,8 @@ sector partitions (jtf_sector, instances u_sector0 to u_sector3) under a top
 level (jtf_top). Each sector has one RM_IHPSG13_1P_512x64_c2_bm_bist SRAM per
 superlayer and about 18,000 standard cells, and the top has about 12,000
 cells of its own. NBINS, the number of track-phi bins per sector, is 32
-(package jtf_pkg). A build may set it to 24, 28, 36 or 40 instead, through
-the define JTF_NBINS that rtl/jtf_defines.svh reads (``make NBINS=24``). It
-must be a multiple of four, because the top counts cluster starts in units
-of two bins and splits each sector's bins of a class into two halves. The
+(package jtf_pkg). A build may set any other value from 24 to 40 through
+the define JTF_NBINS that rtl/jtf_defines.svh reads (``make NBINS=24``). The
 ports, the registers and every rule that a testbench checks are given in the
 chapter Interface, which this chapter does not repeat.
 
@@ -152,6 +150,13 @@ stage of their own, after the counts, because counts, prefix and column
 select in one stage missed the period by 0.64 ns at the global route of
 the top with the tree built (runs/rtl-freeze.rst), which used the cycle
 that had been left spare.
+
+Run starts are counted in units of two bins from each sector's first bin,
+at most one start a unit, and at an odd NBINS the last unit of a group
+holds one bin. The lower half of a group is its first 2 ceil(NBINS / 4)
+bins (16 at 32 bins), and the upper half holds the rest, so the two halves
+are equal when NBINS is a multiple of four and the upper one is up to three
+bins shorter otherwise.
 
 Sector partition
 ----------------

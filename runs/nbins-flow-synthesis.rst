@@ -152,6 +152,10 @@ half of more than eight units with a plain sum and leaves the carry-save
 count for 32 bins or fewer. The top's netlist at 32 is the same byte for
 byte after the change (709f8417...), and at 36 and 40 the top has 944 and
 382 more cells than before it. The table gives the counts after it.
+Commit f67073d then made the cluster finder work at any NBINS from 24 to 40
+(section Clusters of the specification gives the halves), and the top's
+netlists at 24, 28, 32, 36 and 40 are the same byte for byte before and
+after it.
 
 Not run
 -------
