@@ -9,7 +9,9 @@ now carries every fix. Rows R1 to R13 come from the first plan. Rows C1 to
 C7 come from later changes to the architecture, which were worked through in
 the same way. Rows L1 to L11 are faults in the flow, the clock tree and
 the timing views that the top's layout closure found, each shown by a
-failing check on a built database.
+failing check on a built database. Rows N1 to N3 are faults at settings of
+NBINS other than 32, found when the benches and the flow's synthesis were
+run at every setting from 24 to 40.
 
 A fault is rated high when normal operation loses tracks, data or transfers,
 and medium when it fails in a special case or leaves a margin short. The
@@ -503,3 +505,57 @@ Layout closure
        sector outline, and finds a planted one; sign-off at 6bb0f92 passes
        at both levels (section The sectors' fill band). The kit's full deck
        was not run on the GDS drawn whole. Closed.
+
+Other settings of NBINS
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - At NBINS 36 and 40 the top's cluster count took eight units of two
+       bins from each half of a sector, with the rest cut off, so clusters
+       that start in bins 16 to NBINS / 2 - 1 or NBINS / 2 + 16 to NBINS - 1
+       were never counted and the candidates after them moved up (chip
+       bench at 40, road sweep at base 17: no candidate for eight expected;
+       every run failed at 36 and 40).
+     - high
+     - A half of more than eight units is counted with a plain sum
+       (commit c13f929); the carry-save count stays for 32 bins or fewer.
+     - Chip bench at every NBINS from 24 to 40 on c13f929's successors
+       (tb/README.rst, section Track-phi bins; run record Function checks
+       over NBINS). The netlists at 32 are the same byte for byte (run
+       record Flow synthesis of both levels over NBINS). Closed.
+   * - N2
+     - At an NBINS that is not a multiple of four the cluster count and
+       the lanes split a sector into halves of NBINS / 4 units of two bins,
+       which leaves bins out of both halves, and at an odd NBINS the units
+       straddle the sector edges. At 26 a single matched bin 25 of sector 3
+       was placed at 182 instead of 206, and at 25, 600 of the road sweep's
+       1,576 crossings failed.
+     - high
+     - The lower half is the first 2 ceil(NBINS / 4) bins and the upper
+       half the rest, units start at each sector's first bin with a
+       single-bin unit last at an odd NBINS, and the upper half takes no
+       start beyond its sector (commit f67073d; specification, section
+       Pipeline).
+     - Chip bench at every NBINS from 24 to 40 (tb/README.rst, section
+       Track-phi bins); the netlists at 24, 28, 32, 36 and 40 are the same
+       byte for byte before and after the change. Closed.
+   * - N3
+     - The sector's pin script listed the 43 map beat bits of NBINS 32, so
+       the pin stage stopped at every other setting ("Pins {map_beat[32]}
+       for place_pin command were not found" at 24, "ports without a pin:
+       {map_beat[43]} ..." at 36 and 40).
+     - medium
+     - The script counts the block's map_beat ports (commit c3bd929); at 32
+       its pins database is the same byte for byte.
+     - The sector placed at 24, 28, 32, 36 and 40 (run record Flow
+       synthesis of both levels over NBINS). Closed.
+
