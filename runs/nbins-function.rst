@@ -1,0 +1,179 @@
+Function checks over NBINS
+==========================
+
+The model, the chip bench and the sector bench take NBINS from the define
+JTF_NBINS, as the RTL does (rtl/jtf_defines.svh, 32 unless a build gives
+it). signoff's function checks were run at both levels at every setting
+that the requirements accept, each with a design description of its own
+and an --out folder of its own::
+
+  make nbins-designs NBINS=24
+  signoff run signoff/jtf_sector.toml -j 4 --only design,bench,coverage,mutants \
+    -D design=build/nbins/n24/jtf_sector.json --out build/fn/sector_24
+  signoff run signoff/jtf_top.toml -j 4 --only design,bench,coverage,mutants \
+    -D design=build/nbins/n24/design.json --out build/fn/top_24
+
+make nbins-designs writes the default descriptions (design.json and
+designs/jtf_sector.json) with "defines": {"JTF_NBINS": "24"} added. The
+default setting ran on the default descriptions, without -D. The runs
+below are of commit 17c8f80.
+
+Results
+-------
+
+Mutants were drawn at 24 and 32, and coverage was taken at every setting.
+At the sector level both benches count. The chip bench's share, which is
+what a release counts, is given in parentheses.
+
+.. list-table:: build/fn, commit 17c8f80
+   :header-rows: 1
+
+   * - NBINS
+     - level
+     - verdict
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+     - simulation (s)
+   * - 24
+     - jtf_sector
+     - every check passes
+     - 100% (98.5%)
+     - 100% (97.7%)
+     - 30 of 30 (96.7%)
+     - 20 of 20 (85.0%)
+     - 9.4
+   * - 24
+     - jtf_top
+     - every check passes
+     - 99.3% (572 of 576)
+     - 98.9% (261 of 264)
+     - 29 of 30
+     - 19 of 20
+     - 8.4
+   * - 28
+     - jtf_sector
+     - every check passes
+     - 100% (98.5%)
+     - 100% (97.7%)
+     - not run
+     - not run
+     - 9.2
+   * - 28
+     - jtf_top
+     - every check passes
+     - 99.3% (572 of 576)
+     - 98.9% (261 of 264)
+     - not run
+     - not run
+     - 9.8
+   * - 32
+     - jtf_sector
+     - every check passes
+     - 100% (98.5%)
+     - 100% (97.7%)
+     - 30 of 30 (93.3%)
+     - 20 of 20 (85.0%)
+     - 12.7
+   * - 32
+     - jtf_top
+     - every check passes
+     - 99.3% (572 of 576)
+     - 98.9% (261 of 264)
+     - 30 of 30
+     - 19 of 20
+     - 10.2
+   * - 36
+     - jtf_sector
+     - every check passes
+     - 100% (98.5%)
+     - 100% (97.7%)
+     - not run
+     - not run
+     - 17.5
+   * - 36
+     - jtf_top
+     - every check passes
+     - 99.3% (562 of 566)
+     - 98.9% (261 of 264)
+     - not run
+     - not run
+     - 17.8
+   * - 40
+     - jtf_sector
+     - every check passes
+     - 100% (98.5%)
+     - 100% (97.7%)
+     - not run
+     - not run
+     - 21.8
+   * - 40
+     - jtf_top
+     - every check passes
+     - 99.3% (562 of 566)
+     - 98.9% (261 of 264)
+     - not run
+     - not run
+     - 23.7
+
+Simulation is signoff's rtl_simulation_s, the twelve chip runs (and at the
+sector level the sector bench's two) on a shared machine. Every run
+measured 3 cycles a crossing and a latency of 17 cycles. Above 32 the top
+has ten fewer lines, as the cluster count takes its plain sum in place of
+the carry-save count.
+
+The top's mutants at 32 leave the survivor that tb/README.rst argues
+(u_sector1.u_reset_retime.stage2 stuck at 1). At 24 the draw differs in
+one place, and its mutant 29 survives: bit 2 of the count of groups 14 and
+15 inverted in one term of the prefix add for group 15
+(rtl/jtf_cluster_finder.sv:27). Section The prefix survivor gives its
+test.
+
+The chip bench at every setting
+-------------------------------
+
+The top's design and bench checks were also run at every NBINS from 24 to
+40 (build/nbins/nN/bench_top, commit f67073d with the bench of 42ac60b).
+All twelve runs pass at every setting, with a simulation time of 7.1 s at
+24 and 8.5 to 22.0 s elsewhere, and 3 cycles a crossing and 17 cycles of
+latency in each.
+
+Faults found
+------------
+
+Before the RTL was changed, the chip bench failed every run at 36 and 40
+and at 25 and 26, and the sector's flow stopped at its pin stage away from
+32. Rows N1 to N3 of the design review give the cases and the fixes
+(commits c13f929, f67073d and c3bd929). At 36, crossing 5773 of the
+workload run showed four candidates where six were expected, the first
+missing one at ring bin 89, sector 2's bin 17, which lies in the ninth unit
+of its lower half, the first unit that the count cut off. At 40 the road sweep at base 17 gave no candidate
+for eight expected.
+
+The benches had faults of their own at other settings, which were fixed
+in the benches and the model:
+
+- Every stimulus placed phi as 16 b + k for bin b, so at other settings
+  words fell in other bins than intended, or past phi 511. The model gives
+  each bin's first phi, ceil(512 b / NBINS), and its size, and every
+  placement counts from them.
+- The word probed after a fabric or core reset could not tell the old
+  value from the new one at some settings. The bench now takes the first
+  pool word whose probe does, which is the same word as before at 32.
+- At 24 the eighths of the ring had no bin to spare between them, and
+  runs of neighbouring eighths joined. The twelfth bin of an eighth is
+  left empty below 26.
+- The model's cluster lists held RINGBINS entries, while four classes can
+  hold up to two clusters a ring bin between them. No test had reached the
+  limit.
+- The sector bench held NBINS = 32 and MAPW = 43 as constants.
+
+Not run
+-------
+
+- Mutants at 28, 36 and 40, and gate-level simulation at any setting but
+  32, for want of a netlist from the flow there.
+- At settings that are not multiples of four, only the top's design and
+  bench checks ran. Coverage and the sector level ran at 24, 28, 32, 36
+  and 40 only.
