@@ -242,15 +242,15 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0
      - routing 0, LVS passes, DRC passes
      - 3,267.84 x 3,394.86 um die
-   * - sector flow synthesis over NBINS 24, 28, 32 (nbins-flow-synthesis)
-     - ce5899d
-     - synthesis
+   * - flow synthesis of both levels over NBINS 24 to 40 (nbins-flow-synthesis; the sector alone at 24, 28 and 32 first at ce5899d)
+     - c3bd929, the top at 36 and 40 at c13f929
+     - synthesis; the sector placed at each setting
+     - met at the sector's placement at every setting
+     - 0
      - n/a
      - n/a
      - n/a
-     - n/a
-     - n/a
-     - 20,958, 24,049 and 26,878 cells
+     - chip 95,934 cells at 24 (85,285 without buffers) to 162,959 at 40; netlists at 32 byte for byte release 1.0's
    * - stricter antenna deck on the merged top GDS (top-antenna-strict, build jtf_top)
      - 96552d8
      - probe
@@ -431,3 +431,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - 29 files, every one at 6bb0f92 in MANIFEST.tsv; LEF and Liberty byte for byte the flow's views; SCAN PASS 8 and 40 chains, BIST PASS
+   * - function checks of both levels over NBINS (nbins-function)
+     - 17c8f80, then 3acb5ab
+     - design, bench, coverage at 24, 28, 32, 36 and 40, mutants at 24 and 32; the top's bench at every NBINS from 24 to 40
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every check passes at every setting; top 30/30 and 19/20 at 24 and 32 after the group count cases (29/30 at 24 before them)

@@ -8,7 +8,10 @@ levels were synthesized by the Makefile's own rules at NBINS = 24, 28, 32, 36
 and 40 (commit c3bd929, and c13f929 for the top at 36 and 40, below), to
 see which setting puts the chip nearest the requirements'
 estimate of about 84,000 standard cells (18,000 a sector and 12,000 of the
-top's own). The RTL is not changed and the default stays 32.
+top's own). The default stays 32. The sweep
+repeats for both levels the sector's sweep at 24, 28 and 32 of commit
+ce5899d, and gives the same sector counts (20,958, 24,049 and 26,878 cells
+with the four SRAMs).
 
 The top's synthesis reads the sector as a cell of the sector's timing view,
 so each setting first took the sector through placement and wrote its views

@@ -3,20 +3,23 @@ Function checks over NBINS
 
 The model, the chip bench and the sector bench take NBINS from the define
 JTF_NBINS, as the RTL does (rtl/jtf_defines.svh, 32 unless a build gives
-it). signoff's function checks were run at both levels at every setting
-that the requirements accept, each with a design description of its own
-and an --out folder of its own::
+it). signoff's function checks were run at both levels at NBINS 24, 28,
+32, 36 and 40, each with a design description of its own and an --out
+folder of its own::
 
   make nbins-designs NBINS=24
   signoff run signoff/jtf_sector.toml -j 4 --only design,bench,coverage,mutants \
-    -D design=build/nbins/n24/jtf_sector.json --out build/fn/sector_24
+    -D design=build/nbins/n24/jtf_sector.json --out build/fn3/sector_24
   signoff run signoff/jtf_top.toml -j 4 --only design,bench,coverage,mutants \
-    -D design=build/nbins/n24/design.json --out build/fn/top_24
+    -D design=build/nbins/n24/design.json --out build/fn3/top_24
 
 make nbins-designs writes the default descriptions (design.json and
 designs/jtf_sector.json) with "defines": {"JTF_NBINS": "24"} added. The
 default setting ran on the default descriptions, without -D. The runs
-below are of commit 17c8f80.
+below are of commit 3acb5ab (build/fn3), after the group count cases were
+added to the chip bench. An earlier set at 17c8f80 (build/fn), without
+them, gave the same coverage and mutant figures but for the top's mutants
+at 24 (section The prefix survivor).
 
 Results
 -------
@@ -25,7 +28,7 @@ Mutants were drawn at 24 and 32, and coverage was taken at every setting.
 At the sector level both benches count. The chip bench's share, which is
 what a release counts, is given in parentheses.
 
-.. list-table:: build/fn, commit 17c8f80
+.. list-table:: build/fn3, commit 3acb5ab
    :header-rows: 1
 
    * - NBINS
@@ -43,15 +46,15 @@ what a release counts, is given in parentheses.
      - 100% (97.7%)
      - 30 of 30 (96.7%)
      - 20 of 20 (85.0%)
-     - 9.4
+     - 9.3
    * - 24
      - jtf_top
      - every check passes
      - 99.3% (572 of 576)
      - 98.9% (261 of 264)
-     - 29 of 30
+     - 30 of 30
      - 19 of 20
-     - 8.4
+     - 7.0
    * - 28
      - jtf_sector
      - every check passes
@@ -59,7 +62,7 @@ what a release counts, is given in parentheses.
      - 100% (97.7%)
      - not run
      - not run
-     - 9.2
+     - 10.5
    * - 28
      - jtf_top
      - every check passes
@@ -67,7 +70,7 @@ what a release counts, is given in parentheses.
      - 98.9% (261 of 264)
      - not run
      - not run
-     - 9.8
+     - 11.7
    * - 32
      - jtf_sector
      - every check passes
@@ -75,7 +78,7 @@ what a release counts, is given in parentheses.
      - 100% (97.7%)
      - 30 of 30 (93.3%)
      - 20 of 20 (85.0%)
-     - 12.7
+     - 12.9
    * - 32
      - jtf_top
      - every check passes
@@ -83,7 +86,7 @@ what a release counts, is given in parentheses.
      - 98.9% (261 of 264)
      - 30 of 30
      - 19 of 20
-     - 10.2
+     - 9.8
    * - 36
      - jtf_sector
      - every check passes
@@ -91,7 +94,7 @@ what a release counts, is given in parentheses.
      - 100% (97.7%)
      - not run
      - not run
-     - 17.5
+     - 21.4
    * - 36
      - jtf_top
      - every check passes
@@ -99,7 +102,7 @@ what a release counts, is given in parentheses.
      - 98.9% (261 of 264)
      - not run
      - not run
-     - 17.8
+     - 20.9
    * - 40
      - jtf_sector
      - every check passes
@@ -107,7 +110,7 @@ what a release counts, is given in parentheses.
      - 100% (97.7%)
      - not run
      - not run
-     - 21.8
+     - 22.6
    * - 40
      - jtf_top
      - every check passes
@@ -115,7 +118,7 @@ what a release counts, is given in parentheses.
      - 98.9% (261 of 264)
      - not run
      - not run
-     - 23.7
+     - 26.4
 
 Simulation is signoff's rtl_simulation_s, the twelve chip runs (and at the
 sector level the sector bench's two) on a shared machine. Every run
@@ -123,21 +126,46 @@ measured 3 cycles a crossing and a latency of 17 cycles. Above 32 the top
 has ten fewer lines, as the cluster count takes its plain sum in place of
 the carry-save count.
 
-The top's mutants at 32 leave the survivor that tb/README.rst argues
-(u_sector1.u_reset_retime.stage2 stuck at 1). At 24 the draw differs in
-one place, and its mutant 29 survives: bit 2 of the count of groups 14 and
-15 inverted in one term of the prefix add for group 15
-(rtl/jtf_cluster_finder.sv:27). Section The prefix survivor gives its
-test.
+The top's mutants leave one survivor at 24 and at 32, the one that
+tb/README.rst argues (u_sector1.u_reset_retime.stage2 stuck at 1). The
+sector's draw at 24 leaves four mutants to the sector bench alone (numbers
+5, 95, 98 and 99), and at 32 five (the same and number 29); tb/README.rst,
+section Coverage and mutants, gives for each why no port of jtf_top can
+show it under the rules of use.
+
+The prefix survivor
+-------------------
+
+At 17c8f80 the top's draw at 24 differed from that at 32 in one place, and
+its mutant 29 survived every run: bit 2 of the count of groups 14 and 15
+(class 3, sectors 2 and 3) inverted in the term a[2] & b[4] of the prefix
+add for group 15 (rtl/jtf_cluster_finder.sv:27). With five class-3 run
+starts in sectors 0 and 1 and none in sectors 2 and 3, the class's total
+reads as more than seven, and a place with no cluster becomes a class-3
+candidate in group 15::
+
+  candidates 0:k3@52 1:k3@56 2:k3@68 3:k3@72 4:k3@87 7:k3@168,
+  expected   0:k3@52 1:k3@56 2:k3@68 3:k3@72 4:k3@87
+
+No crossing of the bench had that split. The tracks run now ends with
+group count cases (commit 3acb5ab): crossings whose clusters lie in one
+class, over every split of one to eight run starts between the four
+sectors, and in two classes, over every split of two to eight starts
+between them, with the seventh and eighth start of a sector placed through
+the neighbours' halo. The mutant is caught by that run at 24, and every
+add of the prefix sees every pair of operands with a sum of eight or less.
+The cases add about 240 us of simulated time to the tracks run, 2 to 2.5 s
+of wall time at 40.
 
 The chip bench at every setting
 -------------------------------
 
 The top's design and bench checks were also run at every NBINS from 24 to
 40 (build/nbins/nN/bench_top, commit f67073d with the bench of 42ac60b).
-All twelve runs pass at every setting, with a simulation time of 7.1 s at
-24 and 8.5 to 22.0 s elsewhere, and 3 cycles a crossing and 17 cycles of
-latency in each.
+All twelve runs passed at every setting, with a simulation time of 7.1 s
+at 24 and 8.5 to 22.0 s elsewhere, and 3 cycles a crossing and 17 cycles of
+latency in each. That sweep was made before the group count cases were
+added and was not repeated after them.
 
 Faults found
 ------------
@@ -175,5 +203,5 @@ Not run
 - Mutants at 28, 36 and 40, and gate-level simulation at any setting but
   32, for want of a netlist from the flow there.
 - At settings that are not multiples of four, only the top's design and
-  bench checks ran. Coverage and the sector level ran at 24, 28, 32, 36
-  and 40 only.
+  bench checks ran, before the group count cases. Coverage and the sector
+  level ran at 24, 28, 32, 36 and 40 only.

@@ -454,7 +454,7 @@ The tools' last lines::
   signoff run signoff/jtf_top.toml --release -j 6 (6bb0f92):
   SIGNOFF PASS jtf_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Release 1.0 is commit 6bb0f92 (tag v1.0), with these runs. `make
+Release 1.0 is commit 6bb0f92, with these runs. `make
 handoff` at 6bb0f92 copied the two new GDS files into build/handoff and
 kept the rest, whose inputs had not changed (29 files, every one listed
 at 6bb0f92 in MANIFEST.tsv).

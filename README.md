@@ -20,7 +20,7 @@ is drawn by `make readme-picture` from the build's 6_final.def.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is commit 6bb0f92 (tag v1.0).
+Both levels are signed off, and release 1.0 is commit 6bb0f92.
 
 - The closing build: `make signoff` in a clean checkout from an empty build
   folder at commit 8f65e27, resumed from its saved stages across sessions.
@@ -45,6 +45,18 @@ Both levels are signed off, and release 1.0 is commit 6bb0f92 (tag v1.0).
   and mode meets setup and hold: flat +0.130 ns setup and +0.042 ns hold.
 - signoff/pending is empty. `make handoff` wrote the hand-off of both levels
   from this build (doc/integration.rst).
+- NBINS, the track-phi bins per sector, is set for a whole build by one
+  define (rtl/jtf_defines.svh, 32 unless `make NBINS=N` gives 24 to 40).
+  The RTL, the model and both benches read it. At 32 the flow's synthesis
+  gives both levels' netlists byte for byte as release 1.0's sources do,
+  so release 1.0's layout and sign-off figures stand
+  (runs/nbins-flow-synthesis.rst). The function checks pass at both levels
+  at NBINS 24, 28, 32, 36 and 40, and the chip bench at every value from 24
+  to 40, after fixes to the top's cluster finder away from 32
+  (runs/nbins-function.rst; doc/design_review.rst, rows N1 to N3). CI runs
+  the function checks at 24 beside 32. The flow's synthesis puts the chip
+  nearest the 84,000-cell estimate at NBINS = 24: 95,934 cells, 85,285
+  without the buffers that placement removes.
 
 ## Targets and measured results
 
@@ -52,8 +64,11 @@ Figures come from the closing build and `make signoff` at commit 6bb0f92
 (both levels' sign-off and the own checks), unless the row names another
 run. The top's sign-off figures equal those that `signoff run
 signoff/jtf_top.toml --record` wrote to runs/signoff.csv from the same
-build at 2957ff4. Function figures come from the same
-sign-off runs on the RTL of commit def26c1, which has not changed since.
+build at 2957ff4. Function figures (the first five rows) come from the
+function checks at commit 3acb5ab (runs/nbins-function.rst) unless the row
+names another run. The RTL has changed since release 1.0 only where NBINS
+is read and in the cluster finder's handling of other settings, and at 32
+the synthesized netlists are byte for byte release 1.0's.
 Slack is at the slow corner (1.08 V, 125 C) with 5% derate and 3% setup
 uncertainty, hold at the fast corner.
 
@@ -61,11 +76,11 @@ uncertainty, hold at the fast corner.
 |---|---|---|---|
 | cycles per crossing | at most 3 | 3.000 | bench run workload in the sign-off runs |
 | latency, slot 0 to cand_frame | at most 17, no spread | 17, min 17, max 17 | bench, all 12 runs |
-| bench on the RTL and the netlists | every run passes | 12 of 12 at the top on the RTL, the synthesized and the final netlists; 2 sector runs at the sector's ports | bench and gatesim checks of the sign-off runs |
-| mutants caught | 85% of 30, 70% of 20 in control | top 30/30 and 19/20; sector 30/30 and 20/20 with its own bench, 28/30 and 17/20 by the chip bench alone (the release bar) | mutants checks of the sign-off and release runs |
-| coverage | 90% of lines and branches | top 99.3% and 98.9%; sector 100% and 100% | coverage checks of the sign-off runs |
+| bench on the RTL and the netlists | every run passes | 12 of 12 at the top on the RTL at NBINS 24 to 40; 2 sector runs at the sector's ports at 24, 28, 32, 36 and 40; on the synthesized and final netlists at 32, 12 of 12 with the bench of release 1.0 | function checks at 3acb5ab and f67073d (runs/nbins-function.rst); gatesim in the sign-off runs at 6bb0f92 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 30/30 and 19/20 at NBINS 32 and 24; sector 30/30 and 20/20 with both benches at 32 and 24, by the chip bench alone (the release bar) 28/30 and 17/20 at 32, 29/30 and 17/20 at 24; every survivor argued in tb/README.rst | function checks at 3acb5ab (runs/nbins-function.rst) |
+| coverage | 90% of lines and branches | top 99.3% and 98.9%, sector 100% and 100%, at each of NBINS 24, 28, 32, 36 and 40 | function checks at 3acb5ab (runs/nbins-function.rst) |
 | placed standard cells (no fill, decap or tap; diodes and spares counted) | about 18,000 a sector, 12,000 at the top, 84,000 in the chip (estimates) | sector 31,209 (467 diodes), top 24,329 (2,040 diodes), chip 149,165 | check-layout-targets in `make signoff` at 6bb0f92 |
-| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 26,874, top 14,468 (its four sectors not counted) | sign-off at 6bb0f92 (runs/nbins-flow-synthesis.rst for other NBINS) |
+| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 26,874, top 14,468 (its four sectors not counted); at NBINS 24 sector 20,954, top 12,118 | sign-off at 6bb0f92; flow synthesis at c3bd929 (runs/nbins-flow-synthesis.rst) |
 | die outline | sector at most 2,098,000 um2, top at most 11,094,000 um2 | 1,449.12 x 1,447.74 um and 3,267.84 x 3,394.86 um, fixed at RTL freeze | goals checks of the sign-off runs |
 | sector utilization at the start | 46% | 45.99% | check-layout-targets at 6bb0f92 |
 | sector slack, every mode at both corners | at least 0 | setup +0.511 ns, hold +0.043 ns; with the kit's fill extracted +0.389 ns and +0.049 ns | sign-off at 6bb0f92; `make fill-timing` at 6bb0f92 (runs/fill-timing.rst) |
@@ -88,8 +103,11 @@ uncertainty, hold at the fast corner.
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels at full size (NBINS = 32), frozen at commit def26c1
-(runs/rtl-freeze.rst), the chip-level testbench and a sector-level bench
-that pass on the RTL, mutants and coverage above their bars, the
+(runs/rtl-freeze.rst) and since then changed only so that NBINS can be set
+from 24 to 40 with the netlists at 32 unchanged, the chip-level testbench
+and a sector-level bench that pass on the RTL at every NBINS from 24 to 40
+(both levels' function checks at 24, 28, 32, 36 and 40), mutants and
+coverage above their bars, the
 constraints of both levels for func, shift and bist, the flow that takes
 both levels from synthesis to a routed database, a merged GDS and timing
 views, the sign-off of both levels with every own check (`make signoff` at
@@ -101,12 +119,19 @@ estimates.
 
 Open (signoff/pending is empty; these are weaknesses, listed):
 
-- The cell counts are over the requirements' estimates, with the function
-  neither padded nor cut. The flow's synthesis at NBINS = 24 would count
-  20,958 a sector (runs/nbins-flow-synthesis.rst).
-- One top mutant survives (tb/README.rst). At a release the sector's
-  mutants count the chip bench alone, which leaves five alive that the
-  sector bench kills (tb/README.rst).
+- The cell counts of release 1.0 (NBINS = 32) are over the requirements'
+  estimates, with the function neither padded nor cut. The flow's
+  synthesis at NBINS = 24 counts 20,954 a sector and 95,934 in the chip
+  (85,285 without buffers); no setting but 32 has been laid out
+  (runs/nbins-flow-synthesis.rst).
+- One top mutant survives at NBINS 32 and 24, and at a release the
+  sector's mutants count the chip bench alone, which leaves five alive at
+  32 and four at 24 that the sector bench kills. tb/README.rst argues for
+  each why no port of jtf_top can show it under the rules of use.
+- Away from 32 the benches ran on the RTL only: no gate-level simulation,
+  and mutants only at 24. The chip bench ran at the values from 24 to 40
+  that are not multiples of four before its group count cases were added
+  (runs/nbins-function.rst).
 - The sector's Liberty view reads rst_n 0.36 to 0.38 ns more optimistic
   than the flat timing of the same wires; the top's ECO makes up for it
   with a margin of 1.1 ns, and the sector's own reset branch still has two
@@ -167,7 +192,9 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants), the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
+| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants) at the default NBINS and at 24, the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
+| `make nbins-designs NBINS=N`, `make function-nbins NBINS=N` | design descriptions with the define for NBINS = N under build/nbins/nN, and the function checks of both levels on them |
+| `make sector-synth NBINS=N`, `make top-synth NBINS=N` | any flow target at another NBINS, in build folders of its own (build/jtf_sector_nN, build/jtf_top_nN) |
 | `make sector-place`, `sector-groute`, `sector-cts`, `sector-route`, `sector-eco`, `sector-finish`, `sector-gds` | sector stages, each saving a database under build/jtf_sector |
 | `make sector-abstract` | the sector's LEF and a Liberty for each corner, a session each, from the final database once it exists |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-gds` | top stages under build/jtf_top, through the merged GDS |
