@@ -29,14 +29,16 @@ Release 1.0's sources (commit 6bb0f92; commit 4778b99, whose checkout was
 used, differs from it in documents only) were synthesized again in a second
 checkout, and the top there was given the views of the default sector of
 this sweep. At the default setting the new sources give the same netlists
-byte for byte.
+byte for byte, after each of the three commits that changed the RTL (the
+define, and the cluster count and cluster finder below); the RTL has not
+changed since f67073d.
 
 .. list-table:: 1_synth.v at NBINS = 32
    :header-rows: 1
 
    * - level
      - release 1.0 sources
-     - sources with the define (b318b78)
+     - sources with the define (b318b78, c13f929 and f67073d)
    * - jtf_sector
      - be667f1325b936eeb9ec7991d53ff6776fd52c33207a1fbf5b1c5809480dc8bc
      - the same
