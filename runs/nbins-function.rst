@@ -161,11 +161,12 @@ The chip bench at every setting
 -------------------------------
 
 The top's design and bench checks were also run at every NBINS from 24 to
-40 (build/nbins/nN/bench_top, commit f67073d with the bench of 42ac60b).
-All twelve runs passed at every setting, with a simulation time of 7.1 s
-at 24 and 8.5 to 22.0 s elsewhere, and 3 cycles a crossing and 17 cycles of
-latency in each. That sweep was made before the group count cases were
-added and was not repeated after them.
+40 but 32, first at f67073d with the bench of 42ac60b (build/nbins/nN/bench_top)
+and again at 3acb5ab, with the group count cases (build/nbins/nN/bench_top2).
+All twelve runs passed at every setting both times, with 3 cycles a crossing
+and 17 cycles of latency in each. At 3acb5ab the twelve runs took 10.4 to
+16.6 s of simulation from 24 to 35 and 18.5 to 29.1 s from 36 to 40, with
+three settings running side by side.
 
 Faults found
 ------------
@@ -203,5 +204,5 @@ Not run
 - Mutants at 28, 36 and 40, and gate-level simulation at any setting but
   32, for want of a netlist from the flow there.
 - At settings that are not multiples of four, only the top's design and
-  bench checks ran, before the group count cases. Coverage and the sector
-  level ran at 24, 28, 32, 36 and 40 only.
+  bench checks ran. Coverage and the sector level ran at 24, 28, 32, 36
+  and 40 only.

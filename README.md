@@ -76,7 +76,7 @@ uncertainty, hold at the fast corner.
 |---|---|---|---|
 | cycles per crossing | at most 3 | 3.000 | bench run workload in the sign-off runs |
 | latency, slot 0 to cand_frame | at most 17, no spread | 17, min 17, max 17 | bench, all 12 runs |
-| bench on the RTL and the netlists | every run passes | 12 of 12 at the top on the RTL at NBINS 24 to 40; 2 sector runs at the sector's ports at 24, 28, 32, 36 and 40; on the synthesized and final netlists at 32, 12 of 12 with the bench of release 1.0 | function checks at 3acb5ab and f67073d (runs/nbins-function.rst); gatesim in the sign-off runs at 6bb0f92 |
+| bench on the RTL and the netlists | every run passes | 12 of 12 at the top on the RTL at every NBINS from 24 to 40; 2 sector runs at the sector's ports at 24, 28, 32, 36 and 40; on the synthesized and final netlists at 32, 12 of 12 with the bench of release 1.0 | function checks at 3acb5ab (runs/nbins-function.rst); gatesim in the sign-off runs at 6bb0f92 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 30/30 and 19/20 at NBINS 32 and 24; sector 30/30 and 20/20 with both benches at 32 and 24, by the chip bench alone (the release bar) 28/30 and 17/20 at 32, 29/30 and 17/20 at 24; every survivor argued in tb/README.rst | function checks at 3acb5ab (runs/nbins-function.rst) |
 | coverage | 90% of lines and branches | top 99.3% and 98.9%, sector 100% and 100%, at each of NBINS 24, 28, 32, 36 and 40 | function checks at 3acb5ab (runs/nbins-function.rst) |
 | placed standard cells (no fill, decap or tap; diodes and spares counted) | about 18,000 a sector, 12,000 at the top, 84,000 in the chip (estimates) | sector 31,209 (467 diodes), top 24,329 (2,040 diodes), chip 149,165 | check-layout-targets in `make signoff` at 6bb0f92 |
@@ -129,9 +129,9 @@ Open (signoff/pending is empty; these are weaknesses, listed):
   32 and four at 24 that the sector bench kills. tb/README.rst argues for
   each why no port of jtf_top can show it under the rules of use.
 - Away from 32 the benches ran on the RTL only: no gate-level simulation,
-  and mutants only at 24. The chip bench ran at the values from 24 to 40
-  that are not multiples of four before its group count cases were added
-  (runs/nbins-function.rst).
+  and mutants only at 24. At the values that are not multiples of four
+  only the top's design and bench checks ran (runs/nbins-function.rst).
+  The bench of this commit has not run on the netlists of release 1.0.
 - The sector's Liberty view reads rst_n 0.36 to 0.38 ns more optimistic
   than the flat timing of the same wires; the top's ECO makes up for it
   with a margin of 1.1 ns, and the sector's own reset branch still has two
