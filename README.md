@@ -54,7 +54,9 @@ Both levels are signed off, and release 1.0 is commit 6bb0f92.
   at NBINS 24, 28, 32, 36 and 40, and the chip bench at every value from 24
   to 40, after fixes to the top's cluster finder away from 32
   (runs/nbins-function.rst; doc/design_review.rst, rows N1 to N3). CI runs
-  the function checks at 24 beside 32. The flow's synthesis puts the chip
+  the function checks, mutants included, at 24 beside 32; `.ci/run` on a
+  clean clone with an empty HOME passed at 60bbcbf in 19 min 49 s, of which
+  the four function runs side by side took about 11 min. The flow's synthesis puts the chip
   nearest the 84,000-cell estimate at NBINS = 24: 95,934 cells, 85,285
   without the buffers that placement removes.
 
