@@ -440,3 +440,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - every check passes at every setting; top 30/30 and 19/20 at 24 and 32 after the group count cases (29/30 at 24 before them)
+   * - .ci/run with the function checks at NBINS 24 beside 32 (nbins-function, section CI with the checks at 24)
+     - 10051cf, 60bbcbf
+     - lock, design, bench, coverage, mutants at both levels and both settings; sector through global route; early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes; 17 min 4 s (loaded machine) and 19 min 49 s (quiet)

@@ -198,6 +198,18 @@ in the benches and the model:
   limit.
 - The sector bench held NBINS = 32 and MAPW = 43 as constants.
 
+CI with the checks at 24
+------------------------
+
+make ci runs the four function runs side by side (both levels at the
+default and at 24, with mutants), then the sector through global route and
+early sign-off at both levels. `.ci/run` on a clean clone with an empty
+HOME passed at 10051cf in 17 min 4 s, with other runs loading the machine,
+and at 60bbcbf in 19 min 49 s on a quiet one, of which the function runs
+took about 11 min (the top's mutants 623 s at the default and 596 s at 24,
+with 14 threads in use). That is at the aim of 20 minutes. If it grows,
+the mutants at 24 are the part to take out of CI.
+
 Not run
 -------
 

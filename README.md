@@ -50,14 +50,15 @@ Both levels are signed off, and release 1.0 is commit 6bb0f92.
   The RTL, the model and both benches read it. At 32 the flow's synthesis
   gives both levels' netlists byte for byte as release 1.0's sources do,
   so release 1.0's layout and sign-off figures stand
-  (runs/nbins-flow-synthesis.rst). The function checks pass at both levels
-  at NBINS 24, 28, 32, 36 and 40, and the chip bench at every value from 24
-  to 40, after fixes to the top's cluster finder away from 32
+  (runs/nbins-flow-synthesis.rst, flow synthesis at c3bd929 and c13f929).
+  The function checks pass at both levels at NBINS 24, 28, 32, 36 and 40,
+  and the chip bench at every value from 24 to 40, at commit 3acb5ab, after
+  fixes to the top's cluster finder away from 32
   (runs/nbins-function.rst; doc/design_review.rst, rows N1 to N3). CI runs
   the function checks, mutants included, at 24 beside 32; `.ci/run` on a
   clean clone with an empty HOME passed at 60bbcbf in 19 min 49 s, of which
-  the four function runs side by side took about 11 min. The flow's synthesis puts the chip
-  nearest the 84,000-cell estimate at NBINS = 24: 95,934 cells, 85,285
+  the four function runs side by side took about 11 min. The flow's
+  synthesis puts the chip nearest the 84,000-cell estimate at NBINS = 24: 95,934 cells, 85,285
   without the buffers that placement removes.
 
 ## Targets and measured results
