@@ -19,9 +19,11 @@ help:
 	@echo "hand-off: handoff (GDS, LEF, Liberty, netlists, SPEF, SDC and simulations of both levels into build/handoff)"
 	@echo "options: SECTOR_BUILD=build/jtf_sector_NAME for an experiment, SECTOR_RTL=files"
 
-# NBINS, the track-phi bins per sector, is 32 unless a build sets it
+# NBINS, the track-phi bins per sector, is 24 unless a build sets it
 # (NBINS=24 to 40). Another setting gets build folders of its own and is
 # passed to synthesis as the define that rtl/jtf_defines.svh reads.
+# NBINS=32 builds release 1.0's configuration (6bb0f92), with the floorplan
+# settings of that release.
 NBINS ?=
 ifneq ($(NBINS),)
 ifeq ($(filter $(shell seq 24 40),$(NBINS)),)
@@ -272,7 +274,7 @@ signoff:
 	  exit $$status
 
 # continuous integration: function checks with coverage and mutants at both levels, at the
-# default NBINS and at 24, the sector through global route with the floorplan check, and early
+# default NBINS and at 32, the sector through global route with the floorplan check, and early
 # sign-off at both levels
 CI_OUT := build/ci
 SIGNOFF_CORES ?= 8
@@ -280,11 +282,10 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci ci-function ci-early
 ci: ci-function sector-ci ci-early
 
-# The two levels run side by side at the default NBINS and at 24, the
-# setting that the flow's synthesis puts nearest the estimates, with the
-# locked limits compared once.
+# The two levels run side by side at the default NBINS and at 32, release
+# 1.0's setting, with the locked limits compared once.
 CI_FUNCTION := design,bench,coverage,mutants
-CI_NBINS := 24
+CI_NBINS := 32
 ci-function:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory nbins-designs NBINS=$(CI_NBINS)
@@ -300,7 +301,7 @@ ci-function:
 
 # Another setting of NBINS is checked through design descriptions that add
 # its define to the default ones (build/nbins/nNN), with the function checks
-# of both levels side by side: make function-nbins NBINS=24
+# of both levels side by side: make function-nbins NBINS=32
 NBINS_OUT = build/nbins/n$(NBINS)
 FUNCTION_CHECKS ?= design,bench,coverage,mutants
 FUNCTION_CORES ?= 4
