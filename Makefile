@@ -56,7 +56,7 @@ SECTOR_ENV = \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
   STD_SLOW_LIB=$(STD_SLOW_LIB) STD_FAST_LIB=$(STD_FAST_LIB) STD_TYP_LIB=$(STD_TYP_LIB) \
   SRAM_NAME=$(SRAM_NAME) SRAM_LEF=$(SRAM_LEF) SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) \
-  SRAM_FAST_LIB=$(SRAM_FAST_LIB) SRAM_TYP_LIB=$(SRAM_TYP_LIB) NUM_CORES=$(NUM_CORES)
+  SRAM_FAST_LIB=$(SRAM_FAST_LIB) SRAM_TYP_LIB=$(SRAM_TYP_LIB) NUM_CORES=$(NUM_CORES) NBINS=$(NBINS)
 
 SECTOR_OPENROAD = cd $(SECTOR_B) && env $(SECTOR_ENV) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -111,7 +111,7 @@ sector-synth: $(SECTOR_B)/1_synth.v
 # OpenROAD stages: name, script, input database, outputs (the database first)
 define sector_stage
 $(SECTOR_B)/stamps/$(1): FORCE $(3)
-	$$(call content_stamp,$(3) $(SECTOR_FLOW)/$(2) $(SECTOR_COMMON_TCL) $(SECTOR_SDC) $(SECTOR_FLOW)/settings.tcl,$(1) threads $(NUM_CORES),$(addprefix $(SECTOR_B)/,$(4)))
+	$$(call content_stamp,$(3) $(SECTOR_FLOW)/$(2) $(SECTOR_COMMON_TCL) $(SECTOR_SDC) $(SECTOR_FLOW)/settings.tcl $(SECTOR_FLOW)/settings_n32.tcl,$(1) threads $(NUM_CORES)$(NBINS_STAMP),$(addprefix $(SECTOR_B)/,$(4)))
 
 $(addprefix $(SECTOR_B)/,$(4)) &: $(SECTOR_B)/stamps/$(1)
 	@mkdir -p $(SECTOR_B)/logs $(SECTOR_B)/reports

@@ -2,13 +2,13 @@
 # Read after the sector part of the main Makefile, whose variables and
 # content_stamp it uses.
 
-SECTOR_ROUTE_COMMON := $(SECTOR_COMMON_TCL) $(SECTOR_SDC) $(SECTOR_FLOW)/settings.tcl $(SECTOR_FLOW)/measure.tcl
+SECTOR_ROUTE_COMMON := $(SECTOR_COMMON_TCL) $(SECTOR_SDC) $(SECTOR_FLOW)/settings.tcl $(SECTOR_FLOW)/settings_n32.tcl $(SECTOR_FLOW)/measure.tcl
 
 # OpenROAD stages after placement: name, script, input database, outputs
 # (the database first), and the further scripts that the stage reads
 define sector_route_stage
 $(SECTOR_B)/stamps/$(1): FORCE $(SECTOR_B)/$(3)
-	$$(call content_stamp,$(SECTOR_B)/$(3) $(SECTOR_FLOW)/$(2) $(SECTOR_ROUTE_COMMON) $(5),$(1) threads $(NUM_CORES),$(addprefix $(SECTOR_B)/,$(4)))
+	$$(call content_stamp,$(SECTOR_B)/$(3) $(SECTOR_FLOW)/$(2) $(SECTOR_ROUTE_COMMON) $(5),$(1) threads $(NUM_CORES)$(NBINS_STAMP),$(addprefix $(SECTOR_B)/,$(4)))
 
 $(addprefix $(SECTOR_B)/,$(4)) &: $(SECTOR_B)/stamps/$(1)
 	@mkdir -p $(SECTOR_B)/logs $(SECTOR_B)/reports

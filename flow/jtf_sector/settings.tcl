@@ -13,7 +13,9 @@ set scan_twins {
 
 # macros, north to south: SL0 SL1 SL2 SL3
 set macro_orientations {R0 MX R0 MX}
-set pair_channel 130.0
+# At 24 bins a channel of 130 um overflowed the global route at the south
+# channel's mouth (306 overflows, Metal3 and Metal4); 160 um routes clean.
+set pair_channel 160.0
 set macro_halo_x 10.0
 set macro_halo_y 6.0
 set channel_mouth 40.0
@@ -58,3 +60,8 @@ set legalize_reach {800 400}
 # legalization.
 set spare_cluster_pitch 130.0
 set spare_masters {sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1}
+
+# release 1.0's floorplan, built at NBINS 32
+if {[info exists ::env(NBINS)] && $::env(NBINS) eq "32"} {
+  source $::env(FLOW_DIR)/settings_n32.tcl
+}

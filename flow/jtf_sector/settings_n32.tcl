@@ -1,0 +1,1 @@
+set pair_channel 130.0
