@@ -71,7 +71,7 @@ proc bridge_channels {} {
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set nets 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "core_clk"} {
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] eq "core_clk" || [$net isDoNotTouch]} {
       continue
     }
     set source -1
@@ -184,6 +184,141 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 puts "scan chains $chain_lengths, [llength $flops] flops"
+
+# reset tree
+# rst_n reaches every flop's RESET_B through a tree built here rather than by
+# repair. Sinks are grouped by recursive bisection, eight to a buffer, within
+# their own channel or the area east of the column; a channel's subtree meets
+# the root at the channel's mouth, so no branch crosses the SRAM column. The
+# tree is kept from repair and resizing.
+proc reset_groups {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -real -index $axis $items]
+  set groups [expr {int(ceil(double($count) / $limit))}]
+  set split [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [reset_groups [lrange $items 0 [expr {$split - 1}]] $limit] [reset_groups [lrange $items $split end] $limit]]
+}
+
+proc reset_buffer {master_name name loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  $buffer setLocation [jtf_dbu $x] [jtf_dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend ::reset_tree_insts $buffer
+  incr ::reset_buffers
+  return [list $x $y [$buffer findITerm A]]
+}
+
+proc tcl::mathfunc::sum {args} {
+  return [tcl::mathop::+ 0.0 {*}$args]
+}
+
+proc reset_level {items limit master prefix} {
+  set level {}
+  foreach group [reset_groups $items $limit] {
+    set x [expr {[tcl::mathfunc::sum {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathfunc::sum {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    lappend level [reset_buffer $master ${prefix}_[llength $level] [lmap item $group {lindex $item 2}] $x $y]
+  }
+  return $level
+}
+
+if {$reset_tree} {
+  set reset_port [$block findBTerm rst_n]
+  set reset_net [$reset_port getNet]
+
+  # The timing-driven placer has buffered the net already. Its buffers go,
+  # and their loads become the tree's sinks.
+  set sinks {}
+  set old_buffers {}
+  set nets [list $reset_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+        lappend old_buffers $inst
+      } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        jtf_fail "inverter [$inst getName] on the reset net"
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $old_buffers {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  foreach iterm $sinks {
+    $iterm connect $reset_net
+  }
+  puts "reset tree: [llength $old_buffers] placer buffers taken out"
+
+  set regions {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend regions [channel_of [jtf_um $x] [jtf_um $y]] [list [jtf_um $x] [jtf_um $y] $iterm]
+  }
+  set reset_buffers 0
+  set reset_tree_insts {}
+  set reset_tops {}
+  set channel_count [llength [lsearch -all -not -exact [dict keys $regions] -1]]
+  foreach region [lsort -integer [dict keys $regions]] {
+    set items [dict get $regions $region]
+    set name [expr {$region < 0 ? "east" : "channel$region"}]
+    set room [expr {$region < 0 ? $reset_fanout - $channel_count : 1}]
+    set depth 0
+    while {$depth == 0 || [llength $items] > $room} {
+      set master [expr {$depth == 0 ? $reset_leaf_master : $reset_branch_master}]
+      set items [reset_level $items $reset_fanout $master reset_${name}_$depth]
+      incr depth
+    }
+
+    # a channel's top buffer stands at its mouth
+    if {$region >= 0} {
+      lassign [lindex $::channels $region] bottom top
+      set x [expr {$column_right + 30.0}]
+      set y [expr {($bottom + $top) / 2}]
+      set buffer [[lindex $items 0 2] getInst]
+      $buffer setLocation [jtf_dbu $x] [jtf_dbu $y]
+      set items [list [list $x $y [lindex $items 0 2]]]
+    }
+    set reset_tops [concat $reset_tops $items]
+  }
+  if {[llength $reset_tops] > $reset_fanout} {
+    jtf_fail "the reset tree has [llength $reset_tops] branches under its root, over $reset_fanout"
+  }
+  set box [$reset_port getBBox]
+  set root_x [expr {max([jtf_um [$box xMin]], [jtf_um [$core xMin]]) + 2.0}]
+  set root_y [jtf_um [$box yMin]]
+  reset_buffer $reset_root_master reset_root [lmap item $reset_tops {lindex $item 2}] $root_x $root_y
+  set root [[ord::get_db_block] findInst reset_root]
+  [$root findITerm A] connect $reset_net
+  global_connect
+  foreach buffer $reset_tree_insts {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+  }
+  puts "reset tree: $reset_buffers buffers, [llength $reset_tops] branches under the root, sinks by region [dict map {region items} $regions {llength $items}]"
+}
 
 bridge_channels
 

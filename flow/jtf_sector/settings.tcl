@@ -50,6 +50,12 @@ set strap_macro_offset 8.0
 # the platform's list, and the diode, which only the flow places
 set dont_use_masters {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set place_density 0.60
+# reset tree: eight loads a buffer, as the constraints' fanout limit
+set reset_tree 1
+set reset_fanout 8
+set reset_leaf_master sg13g2_buf_4
+set reset_branch_master sg13g2_buf_8
+set reset_root_master sg13g2_buf_16
 # Repair puts buffers on the straight line between driver and load, which can
 # lie deep in the bay or over an SRAM, so legalization may move them far.
 set legalize_reach {800 400}
