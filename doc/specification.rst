@@ -12,9 +12,11 @@ The block is built in IHP SG13G2 at 120.24 MHz. It holds four identical
 sector partitions (jtf_sector, instances u_sector0 to u_sector3) under a top
 level (jtf_top). Each sector has one RM_IHPSG13_1P_512x64_c2_bm_bist SRAM per
 superlayer and about 18,000 standard cells, and the top has about 12,000
-cells of its own. NBINS, the number of track-phi bins per sector, is 32
-(package jtf_pkg). A build may set any other value from 24 to 40 through
-the define JTF_NBINS that rtl/jtf_defines.svh reads (``make NBINS=24``). The
+cells of its own. NBINS, the number of track-phi bins per sector, is 24
+(package jtf_pkg), the lowest accepted value. A build may set any other value
+from 24 to 40 through the define JTF_NBINS that rtl/jtf_defines.svh reads
+(``make NBINS=32``). Release 1.0 was built at 32, and the floorplan figures
+of that release are given as such below. The
 ports, the registers and every rule that a testbench checks are given in the
 chapter Interface, which this chapter does not repeat.
 
@@ -297,6 +299,32 @@ so a gate would save little. The few registers that load once a crossing or
 once a write use an enable, and the SRAM clock pins must not be gated because
 a gate's delay would come out of the read margin.
 
+Clock and reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+The sector's core_clk pin is in the middle of its east edge, among the map
+pins. The tree is built by the clock tree stage, and each SRAM's two clock
+pins share a leaf with that SRAM's word registers. At the top, core_clk
+enters in the west strip and its trunk runs down the vertical channel to the
+four sectors' clock pins, which face the channel.
+
+The sector's rst_n drives 2,224 pins, the RESET_B of 2,223 flops and the D
+of the reset retime's first flop. It gets a buffer tree of its own at
+placement rather than the repair's: an sg13g2_buf_16 beside the port,
+sg13g2_buf_8 branches and sg13g2_buf_4 leaves, eight loads to a buffer as
+the constraints' fanout limit asks. Sinks are grouped by location within
+each SRAM channel and within the area east of the column, and each channel's
+subtree meets the root at the channel's mouth, so that no branch crosses the
+column. The top's view of a sector therefore sees one strong input at rst_n.
+In release 1.0 this branch was left to repair, and its first buffer, an
+sg13g2_buf_2, drove 0.43 pF.
+
+The top's reset repeaters from the core reset synchronizer to each sector's
+rst_n are repaired with the margin that the repair uses on every other path.
+The sector's Liberty view must agree with flat timing of the same wires
+within 50 ps on every port group at each corner, so that this repair sees
+the sector's real recovery margin.
+
 .. list-table:: Crossings
    :header-rows: 1
    :widths: 24 38 38
@@ -439,19 +467,27 @@ Floorplan
 Sector
 ~~~~~~
 
-The planned sector core is 1,440 x 1,450 um at NBINS = 32, for 46%
-utilization with the SRAMs counted. The outline is set from the first
-synthesis (section Sizes and margins). The SRAMs are not rotated, because
-their 348 signal pins are Metal2 stubs along one long edge. They stand in one
-column on the sector's west side, SL0 to SL3 from north to south, in two
-facing pairs (SL0 in R0 above SL1 in MX, and SL2 in R0 above SL3 in MX).
-Each pair has a channel of 130 um between its pin edges that holds the word
-registers, the BIST collars and the SRAM input logic.
+At NBINS = 24 the sector core is 1,382.40 x 1,383.48 um and the die
+1,392.00 x 1,391.04 um (1,936,328 um2), for 46% utilization with the SRAMs
+counted. The outline is set from the synthesized cell area (section Sizes
+and margins). Release 1.0's sector at 32 was 1,440.0 x 1,449.8 um.
+
+The SRAMs are not rotated, because their 348 signal pins are Metal2 stubs
+along one long edge. They stand in one column on the sector's west side, SL0
+to SL3 from north to south, in two facing pairs (SL0 in R0 above SL1 in MX,
+and SL2 in R0 above SL3 in MX). Each pair has a channel of 160 um between
+its pin edges that holds the word registers, the BIST collars and the SRAM
+input logic. The macros keep a halo of 10 um on their east side and 6 um
+above and below. The segment inputs enter at the channels' west ends, the
+words leave at their east ends (the mouths) into the road array, and the map
+leaves the array on the east edge, so the data flow runs west to east.
 
 The road array fills the east side, with curvature columns along x and bins
 along y (bin 0 at the south), so the word wires run on the vertical layers.
+A net with loads in both channels gets a buffer at each far channel's mouth,
+so that no trunk crosses the SRAM column, where Metal1 to Metal4 are blocked.
 
-.. list-table:: Sector pin edges
+.. list-table:: Sector pin edges at NBINS = 24
    :header-rows: 1
    :widths: 15 60 25
 
@@ -459,21 +495,24 @@ along y (bin 0 at the south), so the word wires run on the vertical layers.
      - Pins
      - Count
    * - west
-     - segments, load, BIST, test and rst_n, at the ends of the two SRAM
-       channels
+     - SL0 and SL1 segments, seg_frame, rst_n, load and BIST at the north
+       channel's end, SL2 and SL3 segments and test at the south channel's
+       end
      - 127
    * - east
-     - map_beat, map_frame, core_clk
-     - 45
+     - map_beat, map_frame, core_clk, centred
+     - 34 (45 at 32)
    * - north
-     - halo_next_out, halo_prev_in, over the array
-     - 256
+     - halo_next_out, halo_next_in, over the array
+     - 192
    * - south
-     - halo_prev_out, halo_next_in, over the array
-     - 128
+     - halo_prev_in, halo_prev_out, over the array
+     - 192
 
-Signals route on Metal1 to Metal4. The sector's grid is on Metal5 and
-TopMetal1 (section Power).
+halo_prev_in[k] on the south edge lies under halo_next_out[k] on the north
+edge, so sectors stacked in one orientation meet straight across the
+channel. Signals route on Metal2 to Metal4. The sector's grid is on Metal5
+and TopMetal1 (section Power).
 
 Top
 ~~~
@@ -484,9 +523,12 @@ and u_sector2 (SE) are in R180. The SRAM columns then stand at the die's west
 and east sides, and every map and clock edge faces the vertical channel.
 Sectors 3 and 0, and sectors 1 and 2, trade halo straight across the
 horizontal channel. Sectors 0 and 1, and sectors 2 and 3, trade it across the
-north and south ends of the vertical channel. The die is about 3,250 x
-3,400 um, which leaves west and east strips of 155 um and 440 um for the
-north and south strips together.
+north and south ends of the vertical channel.
+
+At NBINS = 24 the die is 3,154.0 x 3,282.1 um (10.35 mm2), with a west
+strip of 150 um, an east strip of 160 um, a south strip of 300 um and a
+north strip of 140 um (section Top outline). Release 1.0's die at 32 was
+3,249.6 x 3,399.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +553,20 @@ north and south strips together.
    * - vertical channel
      - the four map buses on their way south, the core_clk trunk
 
-The top routes signals on Metal1 to Metal5, with TopMetal1 and TopMetal2 for
+Segments and pt_in enter on the west edge, and candidates and pt_out leave on
+the east edge. AHB-Lite, JTAG and the test pins are on the south edge.
+
+The vertical channel's south end is the top's most crowded place. The four
+map buses turn there into the cluster finder's region, and the south strip's
+east-west traffic (the AHB-Lite side, the inputs of u_sector2, the halo of
+sectors 2 and 3) passes under it. In release 1.0 the detailed router spent
+hours in one window there (x = 1,599 to 1,617 um, y = 276 to 296 um),
+although the cluster finder's region already kept a mouth of 150 x 90 um
+below the channel free of cells and was placed at 40% density. At 24 bins
+the buses carry 132 wires against 176, and the floorplan must show no such
+hotspot on the first global route's congestion map before routing.
+
+The top routes signals on Metal2 to Metal5, with TopMetal1 and TopMetal2 for
 power. At NBINS of 36 or more the maps would fill over 78% of the vertical
 channel, and such a setting needs another path for the north sectors' maps.
 
@@ -533,9 +588,11 @@ the strips and channels tie the north and south sides of the ring into the
 mesh, so current from the taps reaches the straps without running along the
 ring. The TopMetal2 straps are 20 um wide at a pitch of 100 um, and each side
 strip holds two TopMetal1 pairs, because the sectors' pins carry no current
-between the top's straps in the drop analysis. Each rail has five taps on the ring, three on the north side at a
-quarter, half and three quarters of the width and two on the south side at a
-third and two thirds. TopMetal2 lines wider than 5 um keep 5 um apart where
+between the top's straps in the drop analysis. Each rail has five taps on the
+ring, three on the north side at a quarter, half and three quarters of the
+width and two on the south side at a third and two thirds. On the 3,154.0 um
+die at NBINS = 24 they stand at x = 788.5, 1,577.0 and 2,365.5 um on the
+north side and at x = 1,051.3 and 2,102.7 um on the south side. TopMetal2 lines wider than 5 um keep 5 um apart where
 they run side by side for more than 50 um, in the ring and the straps too.
 
 Static IR drop is limited to 2% per rail at 1.25 times the power of the peak
@@ -609,35 +666,100 @@ take 346,400 um2. This is an estimate until the first synthesis.
 Sector outline
 ~~~~~~~~~~~~~~
 
-At 46% utilization, standard cells and SRAMs over the core, the core needs
-(600,410 + 346,400) / 0.46 = 2.06 mm2, a square of 1,435 um. The planned
-1,440 x 1,450 um core (2.09 mm2) stands until the first synthesis, and holds
-the estimate at 45.3%. The outline is then set from the synthesized area to
-46% and fixed at RTL freeze. The clock tree, hold buffers and timing repair
-add to the cell area later (an estimate of 15 to 20%), which the starting
-utilization leaves room for. The cells alone fill 23% of the core outside the
-SRAMs, because the sector is bound by wiring.
+The first plan, before synthesis, put the sector at 1,440 x 1,450 um from
+the estimate above, and release 1.0 was built at 32 bins on an outline near
+it. The derivative's outline is set from the flow's own synthesis at
+NBINS = 24, after the floorplan stage has swapped every flop for its scan
+twin and taken out synthesis buffers.
 
-The SRAM column is 4 x 191.34 + 2 x 130 = 1,025 um tall and fits the height
-with 425 um to spare. The road array is 1,440 - 784.5 = 655 um wide. Its
-tiles are then 41 um wide (16 columns) and 41 um tall (35 bin rows), and each
-tile's 16 word wires use 9% of the Metal2 and Metal4 tracks over its column.
+.. list-table:: Sector area at NBINS = 24 (floorplan stage)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Count
+     - um2
+   * - standard cells, with scan flops
+     - 19,015
+     - 279,047
+   * - of which flops
+     - 2,356
+     - 
+   * - SRAMs
+     - 4
+     - 600,410
+   * - total
+     - 
+     - 879,457
+
+At 46% the core needs 879,457 / 0.46 = 1,911,863 um2, a square of 1,382.7
+um. On the grid of 0.48 um sites and 3.78 um rows this gives 2,880 sites
+by 366 rows, a core of 1,382.40 x 1,383.48 um (1,912,523 um2) at 45.98%.
+The die adds 4.80 um at the west and east and 3.78 um at the south and north
+for the ring-free edge: 1,392.00 x 1,391.04 um, 1,936,328 um2. Clock tree,
+hold buffers and repair add 15 to 20% of the cell area later (an estimate),
+which the starting utilization leaves room for.
+
+The SRAM column is 4 x 191.34 + 2 x 160 = 1,085.4 um tall and leaves
+298 um of the core's height for the bay north of SL0 and south of SL3. The
+road array east of the column is 1,382.40 - 784.48 - 10 = 588 um wide. Its
+tiles are 36.7 um wide (16 columns) and 51.2 um tall (27 bin rows), and each
+tile's 16 word wires use 11% of the 152 Metal2 and Metal4 tracks over its
+column.
 
 SRAM channels
 ~~~~~~~~~~~~~
 
-Each 130 um channel gives 34 cell rows of 3.78 um and 309 Metal3 tracks at
+Each 160 um channel gives 42 cell rows of 3.78 um and 380 Metal3 tracks at
 the 0.42 um pitch of the kit's technology LEF. Metal1 stays inside the cells,
 and Metal5 is the grid. At the channel's east end the 128 word wires of the
 pair leave for the array, beside the 32 shared A_DIN nets and the four A_BM
-half selects, so about 164 nets use 53% of the Metal3 tracks there. The
+half selects, so about 164 nets use 43% of the Metal3 tracks there. The
 channel's cells (128 word registers, two collars and the input logic, about
-14,500 um2 as an estimate) fill 14% of it. The width is set by the routing at
+14,500 um2 as an estimate) fill 12% of it. The width is set by the routing at
 the channel mouth and the Metal2 pin escapes, not by the cells.
 
-The west edge has 618 Metal3 tracks at the two channel mouths for its 127
-pins (21%). The north edge has 2,730 Metal2 and Metal4 tracks over the array
-for its 256 pins (9%).
+Release 1.0 had 130 um channels (309 tracks, 53%). At 24 bins the same 130
+um overflowed the first global route 306 times at the south channel's mouth
+and over SL2's east end, on Metal3 and Metal4, because the shorter array
+brings the bin rows' fan-out and the scan nets from the south channel's pins
+closer to the mouth. 160 um routes with no overflow (run record Sector
+floorplan at NBINS 24).
+
+The west edge has 760 Metal3 tracks at the two channel mouths for its 127
+pins (17%). The north edge has 1,140 Metal2 tracks over the array, less
+20 um at each end, for its 192 pins (17%).
+
+Top outline
+~~~~~~~~~~~
+
+The top's die is two sector dies and a 60 um channel in each direction, plus
+the strips. The strips keep release 1.0's widths, since the top's own logic
+shrinks with NBINS by less than the sectors do (202,476 um2 of cells at 24
+against 238,100 um2 at 32 in the flow's synthesis, before scan flops).
+
+.. list-table:: Top die at NBINS = 24 (um)
+   :header-rows: 1
+
+   * - Direction
+     - Strips
+     - Sectors
+     - Channel
+     - Die
+   * - x
+     - 150 west, 160 east
+     - 2 x 1,392.00
+     - 60
+     - 3,154.0
+   * - y
+     - 300 south, 140 north
+     - 2 x 1,391.04
+     - 60
+     - 3,282.1
+
+The south strip below the sectors is 3,154 x 300 um, 946,200 um2. It holds
+the cluster finder, the map receive and the control units, the greater part
+of the top's cells, at about 40% in the cluster finder's region.
 
 Top channels
 ~~~~~~~~~~~~
@@ -673,7 +795,7 @@ gives 142 tracks each, 284 in all.
 
 Each map bus has MAPW beat wires and map_frame. The full load is at the
 channel's south end, where all four buses run side by side, and the core_clk
-trunk comes on top of it. At 32 bins 74 tracks are left.
+trunk comes on top of it. At 24 bins 118 tracks are left.
 
 In the horizontal channel the pass-through's 160 wires use 56% of the 284
 tracks. The halo between sectors 3 and 0 and between sectors 1 and 2 (192
@@ -731,64 +853,79 @@ cand_frame is sampled at t + 17. The latency is 17 cycles, the limit.
 Flop counts
 ~~~~~~~~~~~
 
-.. list-table:: Sector flops at NBINS = 32
+.. list-table:: Sector flops
    :header-rows: 1
-   :widths: 60 15 25
+   :widths: 52 12 18 18
 
    * - Register
      - Stage
-     - Flops
+     - NBINS = 24
+     - NBINS = 32
    * - road registers, (NBINS + 3) x 16 x 4
      - E5 to E7
+     - 1,728
      - 2,240
    * - word registers, 4 x 64
      - E4
      - 256
+     - 256
    * - one-hot bin registers, 4 x NBINS, and slot tag
      - E4
+     - 98
      - 130
    * - map register, 4 NBINS
      - E8
+     - 96
      - 128
    * - beat register, MAPW, and map_frame
      - E9 to E11
+     - 33
      - 44
    * - input register (36 + 4 + 1) and slot count
      - E2
      - 43
+     - 43
    * - base bins (4 x 5), valid and slot tag
      - E3
+     - 26
      - 26
    * - load port (kind, superlayer, address, half, data, full)
      - 
      - 47
+     - 47
    * - thresholds (written and active)
      - 
+     - 2
      - 2
    * - BIST input registers, check pipeline, fail bits
      - 
      - 24
+     - 24
    * - reset retime
      - 
      - 2
+     - 2
    * - total
      - 
+     - 2,355
      - 2,942
 
-The sector's eight chains then hold 368 flops each. Eight chains of 500 hold
-4,000 flops, which covers NBINS = 40 (about 3,500 flops).
+The flow's synthesis counts one flop more at each setting (2,356 and
+2,943). At 24 the sector's eight chains hold 295 flops each, at most. Eight
+chains of 500 hold 4,000 flops, which covers NBINS = 40 (about 3,500 flops).
 
-The top's own flops are 2,758 at the synthesis with the offsets in a stage
-of their own: the segment input register and run gate (162), the
-pass-through (320), the map receive (865), the cluster finder (1,053), the
-candidate register (97) and the slave, link, TAP, BIST controller and
-synchronizers (261). Of the cluster finder's flops, 512 hold the copy of
-the map and 196 the counts, lower halves and full flags at E13, 109 the
+The top's own flops are 2,366 at 24 and 2,758 at 32 in the flow's
+synthesis. At 32 they are the segment input register and run gate (162),
+the pass-through (320), the map receive (865), the cluster finder (1,053),
+the candidate register (97) and the slave, link, TAP, BIST controller and
+synchronizers (261). Of the cluster finder's flops at 32, 512 hold the copy
+of the map and 196 the counts, lower halves and full flags at E13, 109 the
 lanes' one-hot groups and the group offsets at E14, 184 the four lanes'
 windows, halves and ranks at E15 and 48 places 0 to 3 at E16. Each lane
 registers the 36-bit window of its own group only. Scan stitched by
-placement puts them in eight chains of one clock each: six core_clk chains
-of 432 to 436 flops, one fab_clk chain of 82 and one tck chain of 64.
+placement puts them in eight chains of one clock each: six core_clk chains,
+one fab_clk chain of 82 and one tck chain of 64, so at 24 the core_clk
+chains hold about 370 flops each.
 
 IR drop
 ~~~~~~~
