@@ -802,6 +802,70 @@ tracks. The halo between sectors 3 and 0 and between sectors 1 and 2 (192
 wires each) crosses the channel on the vertical layers and takes no
 horizontal track.
 
+Sector port budgets
+~~~~~~~~~~~~~~~~~~~
+
+A sector's ports are timed against budgets of the core_clk period, counted
+from the mean clock arrival at the sector's registers. An input budget is
+the time the top takes before the pin, and an output budget the time the
+top needs after it. The same budgets hold at the slow and the fast corner,
+with a minimum delay of 0 ns for hold. Inputs are driven by an sg13g2_buf_2
+(core_clk by an sg13g2_buf_8) and outputs carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Ports
+     - Budget
+     - ns
+     - Path outside the sector
+   * - seg\_ inputs
+     - 0.35
+     - 2.911
+     - top segment register in the west strip, across the strip and into
+       the channel end
+   * - load\_ inputs
+     - 0.35
+     - 2.911
+     - load distributor in the south strip, up the west strip
+   * - bist\_ inputs
+     - 0.35
+     - 2.911
+     - BIST controller in the south strip, up the west strip
+   * - rst_n
+     - 0.25
+     - 2.079
+     - core reset synchronizer in the west strip, repeaters to four sectors
+   * - scan_en, test_mode, scan_in
+     - 0.10
+     - 0.832
+     - the top's pins, through the south and west strips
+   * - halo inputs
+     - 0.40
+     - 3.327
+     - neighbour's road registers, out of its pins and across one channel
+   * - halo outputs
+     - 0.60
+     - 4.990
+     - neighbour's edge-bin match and map register
+   * - map_beat, map_frame
+     - 0.50
+     - 4.158
+     - map receive register in the south strip, down the vertical channel
+   * - load_ready
+     - 0.45
+     - 3.742
+     - load distributor's offer logic
+   * - bist_fail, scan_out
+     - 0.50
+     - 4.158
+     - BIST controller or the top's pins
+
+On a halo path from one sector to the next, the output budget (0.60) and the
+input budget (0.40) of the two pins sum to one period. The top's part of
+every sector path is timed with the sector's Liberty view.
+
 SRAM read budget
 ~~~~~~~~~~~~~~~~
 
