@@ -720,8 +720,8 @@ channel's cells (128 word registers, two collars and the input logic, about
 the channel mouth and the Metal2 pin escapes, not by the cells.
 
 Release 1.0 had 130 um channels (309 tracks, 53%). At 24 bins the same 130
-um overflowed the first global route 306 times at the south channel's mouth
-and over SL2's east end, on Metal3 and Metal4, because the shorter array
+um left 103 global route overflows before repair and 306 after it, at the
+south channel's mouth and over SL2's east end, on Metal3 and Metal4, because the shorter array
 brings the bin rows' fan-out and the scan nets from the south channel's pins
 closer to the mouth. 160 um routes with no overflow (run record Sector
 floorplan at NBINS 24).
