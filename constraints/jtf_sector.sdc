@@ -97,8 +97,10 @@ set reset_in [expr {0.25 * $period}]
 # scan and test inputs straight from the top's pins; the scan enable tree of
 # about 3,000 loads needs most of the cycle
 set test_in [expr {0.10 * $period}]
-# neighbour's road registers, straight out of its pins and across one channel
-set halo_in [expr {0.40 * $period}]
+# neighbour's road registers, straight out of its pins and across one channel;
+# with the neighbour's output budget the pair leaves the top 0.1 of the
+# period for the wire between the pins
+set halo_in [expr {0.50 * $period}]
 
 # neighbour's edge-bin match and map register, after its own halo input budget
 set halo_out [expr {0.60 * $period}]

@@ -559,3 +559,171 @@ Other settings of NBINS
      - The sector placed at 24, 28, 32, 36 and 40 (run record Flow
        synthesis of both levels over NBINS). Closed.
 
+
+Derivative plan at NBINS 24
+---------------------------
+
+The plan for 24 bins (the specification's floorplan, clocking and power
+sections and its sizes and margins) was worked through once with concrete
+cases, from the requirements and the plan alone, with the kit's LEF and
+Liberty files for figures. Wire delays in these rows are estimates from
+the kit's sheet resistance and an assumed 0.15 to 0.20 fF/um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The halo budgets, 0.60 of the period at a sector's output and 0.40
+       at the next sector's input, sum to one period. Two sectors that each
+       use their full share leave 0.249 ns for the wire between the pins
+       and the skew between the sectors. The halo of sectors 0 and 1, and
+       of 2 and 3, runs 110 to 1,205 um through the strips, 0.21 to 0.33 ns
+       for the longest wire.
+     - high
+     - The halo input budget is 0.50 of the period (constraints of the
+       sector and its sign-off ports), so the pair leaves the top 0.1 of
+       the period, 0.832 ns. The sector's halo inputs had 2.46 ns of slack
+       at 0.40 on the routed sector at 17edaca.
+     - Sector sign-off at 24 with the new budget, and flat timing of the
+       halo paths (check-flat-timing) once the top is built at 24. Open
+       until then.
+   * - P2
+     - At the vertical channel's south end the south strip's east-west
+       traffic (192 halo wires of sectors 2 and 3, the 41 or more inputs
+       of u_sector2 from the west strip) and the 132 map wires that turn
+       there meet 428 horizontal tracks in the 90 um mouth, 86 to 105%.
+       The same count at 32 gives 96 to 116%, where release 1.0's router
+       stalled. Fewer map wires at 24 do not remove the cause.
+     - high
+     - The top's floorplan is to keep the turn and the crossing apart (a
+       routing band without cells under the sectors, or u_sector2's inputs
+       by the north and east strips), with the horizontal track count in
+       the specification beside the vertical one.
+     - The top's first global route at 24 with no overflow and no hotspot
+       there, and its detailed route without a stalled window (run record
+       Top floorplan at NBINS 24). Open.
+   * - P3
+     - The test ports' budget of 0.10 of the period reads as 0.832 ns, too
+       short for the 2.7 to 4.2 mm from the south pins to sectors 1 and 2,
+       whose test pins face the east strip.
+     - medium
+     - The budget is a share of the mode's period, and the test ports are
+       timed in shift at 40 ns (4 ns); in func and bist scan_en is held
+       by case analysis, and test_mode has no load in the sector. The specification says so and
+       names the east strip for sectors 1 and 2.
+     - Sign-off of both levels in shift mode. Open until the first full
+       pass at 24.
+   * - P4
+     - The reset tree was described as root, branch and leaf, which reaches
+       8 x 8 x 8 = 512 sinks, against 2,224.
+     - medium
+     - The specification gives the tree as built: 322 buffers in four
+       levels under the port (root, two branch levels, leaves) and how the
+       root net reaches the channel mouths.
+     - The placement log's reset tree line at 17edaca (322 buffers, six
+       branches under the root, sinks 136, 1,962 and 126 by region), and
+       recovery in the sector's sign-off. Open until the sign-off.
+   * - P5
+     - The top's reset to u_sector1, from a synchronizer in the west strip
+       along the north strip, is about 5.5 mm, 1.5 to 2.3 ns against the
+       2.079 ns input budget of rst_n.
+     - medium
+     - The top's placement keeps the reset repeaters on the short route
+       (through the horizontal channel, 3.4 mm), and the repair closes
+       the rest.
+     - The top's placed timing and sign-off at 24, recovery at each
+       sector's rst_n, and flat timing. Open.
+   * - P6
+     - The sector's view may differ from flat timing by 50 ps a port group,
+       but the plan gave no margin for the top's repair of sector paths.
+     - medium
+     - The top's repair keeps 0.1 ns of setup margin at the tree and ECO
+       stages and 0.2 ns at global route, and 0.05 ns of hold margin
+       (flow/jtf_top/cts.tcl, routing.tcl, eco.tcl). The specification
+       states them.
+     - The view check (make check-sector-view) at each corner and flat
+       timing at both corners. Open.
+   * - P7
+     - The plan put each SRAM's clock pins and its 64 word registers on
+       one leaf: 66 sinks over 763 um against a fanout limit of 8.
+     - medium
+     - The clock tree stage builds a subtree for each SRAM with the clock
+       pins and the word registers, and the specification says so, with
+       the 150 ps skew limit inside a clock group.
+     - The tree figures of the routed sector at 17edaca: clock pins at
+       1.359 to 1.404 ns, word registers at 1.322 to 1.447 ns, A_DOUT
+       setup slack +0.743 ns (reports/eco_figures.txt). Sign-off skew
+       check open until the first full pass.
+   * - P8
+     - The plan gave no power figure, strap or ring widths for the split of
+       the drop limit, and four of the five taps are 490 to 764 um from a
+       vertical TopMetal1 strap. A resistive model with 10 um TopMetal1
+       straps put the top at 1.76%.
+     - medium
+     - The specification gives the grid's widths and pitches (20 um ring,
+       10 um TopMetal1 and 20 um TopMetal2 straps, two TopMetal1 pairs in
+       each side strip) and release 1.0's measured drop (1.064% at
+       170.7 mW on the same grid) as the basis of the split.
+     - Sign-off ir at both levels at 24. Open.
+   * - P9
+     - The top's ring sides and strip straps are on TopMetal1, where the
+       requirements name TopMetal2 for the top's power, and signals start
+       at Metal2 where the requirements say Metal1.
+     - medium
+     - TopMetal1 carries power at the top only where TopMetal2 straps
+       cannot cross each other, as in release 1.0. Metal1 stays inside the
+       cells and under the rails, so signal routing starts at Metal2 at
+       both levels. The specification states both.
+     - The floorplan check and sign-off's grid check at both levels.
+       Stands as in release 1.0.
+   * - P10
+     - Spares and decap were not in the plan.
+     - medium
+     - The specification's Floorplan section gives the spare clusters
+       (seven kinds, on a grid of 130 um east of the column and on each
+       channel's centre line) and decap in every free site after routing,
+       with instances counted without decap, fill and taps.
+     - check-layout-targets at both levels. The routed sector at 17edaca
+       has decap in 77.1% of the free sites (reports/eco_figures.txt).
+       Open until the first full pass.
+   * - P11
+     - At NBINS 40 the top's six core_clk chains would hold about 501
+       flops each.
+     - low
+     - The top's scan stitch stops with an error when a chain would exceed
+       500 (flow/jtf_top/scan_stitch.tcl), so no long chain is built. A
+       setting of 40 needs a seventh core_clk chain and is not built now.
+     - Not run at 40. Open, listed as a limit of the flow.
+   * - P12
+     - Sector outputs are timed with 20 fF, although a halo or map pin
+       drives 100 to 360 fF of the top's wire.
+     - low
+     - The top buffers each sector output at the pin (its global
+       placement puts a buffer there), and the view check compares the
+       output groups with the top's real loads.
+     - make check-sector-view on the output groups. Open.
+   * - P13
+     - Documentation: the opening section cut off mid-sentence in the
+       extract, release 1.0's die widths off by 0.4 and 0.5 um against
+       their parts, the 32-bin flop count in the cell-area estimate, a
+       cluster finder flop sum of 1,049 against 1,053, 39 usable rows in a
+       160 um channel after the halos, and no route for the clock trunk.
+     - low
+     - Corrected in the specification where the figure was wrong; the
+       die widths are the measured ones of release 1.0 and include the
+       rounding of the strips to the grid.
+     - Reading of the specification. Closed with the commit that follows
+       this table.
+   * - P14
+     - The SRAM datasheet's idle cycle with A_MEN and A_BIST_MEN low
+       around each change of A_BIST_EN was not in the plan's extract.
+     - low
+     - Already in the specification's BIST section and in the BIST
+       controller; the extract left it out.
+     - The BIST checks of both levels. Closed as in release 1.0.

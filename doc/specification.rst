@@ -303,24 +303,35 @@ Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sector's core_clk pin is in the middle of its east edge, among the map
-pins. The tree is built by the clock tree stage, and each SRAM's two clock
-pins share a leaf with that SRAM's word registers. At the top, core_clk
+pins. The tree is built by the clock tree stage. Each SRAM's two clock pins
+and its 64 word registers form a subtree of their own, whose leaves hold
+eight loads at most, and the pins' arrival lies within the arrival spread of
+the word registers. Skew inside a clock group is limited to 150 ps. At the top, core_clk
 enters in the west strip and its trunk runs down the vertical channel to the
 four sectors' clock pins, which face the channel.
 
 The sector's rst_n drives 2,224 pins, the RESET_B of 2,223 flops and the D
 of the reset retime's first flop. It gets a buffer tree of its own at
-placement rather than the repair's: an sg13g2_buf_16 beside the port,
-sg13g2_buf_8 branches and sg13g2_buf_4 leaves, eight loads to a buffer as
-the constraints' fanout limit asks. Sinks are grouped by location within
-each SRAM channel and within the area east of the column, and each channel's
-subtree meets the root at the channel's mouth, so that no branch crosses the
-column. The top's view of a sector therefore sees one strong input at rst_n.
+placement rather than the repair's, with eight loads to a buffer as the
+constraints' fanout limit asks. Sinks are grouped by location within each
+SRAM channel and within the area east of the column, by recursive
+bisection. sg13g2_buf_4 leaves drive the sinks, and sg13g2_buf_8 branches
+are added level by level until a channel has one branch and the east area
+at most six. An sg13g2_buf_16 beside the port drives those eight branches.
+The root net runs along the north channel to its mouth, where the north
+channel's branch stands, and on east of the column to the other branches.
+The south channel's branch stands at its own mouth, so that no branch
+crosses the column. At 24 bins this gives four levels under the port and
+322 buffers for 136, 1,962 and 126 sinks in the north channel, the east
+area and the south channel. The top's view of a sector therefore sees one strong input at rst_n.
 In release 1.0 this branch was left to repair, and its first buffer, an
 sg13g2_buf_2, drove 0.43 pF.
 
 The top's reset repeaters from the core reset synchronizer to each sector's
-rst_n are repaired with the margin that the repair uses on every other path.
+rst_n are repaired with the margin that the repair uses on every other path:
+0.1 ns of setup margin at the tree and ECO stages, 0.2 ns at global route and
+0.05 ns of hold margin. They take the short route through the horizontal
+channel to the east sectors.
 The sector's Liberty view must agree with flat timing of the same wires
 within 50 ps on every port group at each corner, so that this repair sees
 the sector's real recovery margin.
@@ -528,7 +539,7 @@ north and south ends of the vertical channel.
 At NBINS = 24 the die is 3,154.0 x 3,282.1 um (10.35 mm2), with a west
 strip of 150 um, an east strip of 160 um, a south strip of 300 um and a
 north strip of 140 um (section Top outline). Release 1.0's die at 32 was
-3,249.6 x 3,399.1 um.
+3,267.84 x 3,394.86 um as built, with strips rounded to the grid.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +578,23 @@ the buses carry 132 wires against 176, and the floorplan must show no such
 hotspot on the first global route's congestion map before routing.
 
 The top routes signals on Metal2 to Metal5, with TopMetal1 and TopMetal2 for
-power. At NBINS of 36 or more the maps would fill over 78% of the vertical
-channel, and such a setting needs another path for the north sectors' maps.
+power (section Power). At NBINS of 36 or more the maps would fill over 78%
+of the vertical channel, and such a setting needs another path for the
+north sectors' maps.
+
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+Spare gates are about 1.5% of the instances, counted without decap, fill
+and tap cells. Seven kinds (sg13g2_inv_2, buf_2, nand2_2, nor2_2, a21oi_1,
+o21ai_1 and mux2_1) stand side by side in clusters with their inputs tied
+low through a tie cell, so that every flop is within 150 um of each kind.
+In a sector the clusters stand on a grid of 130 um east of the SRAM column
+and on each channel's centre line. At the top they stand on lattice points
+picked until every flop is reached. Spares are kept from repair and take
+no part in the scan chains. After routing, decap fills every free site, at
+least half of them as the requirements ask, and decap is cleared where an
+ECO or an antenna diode needs a site.
 
 Power
 -----
@@ -579,7 +605,9 @@ join VDD.
 The sector's grid has Metal5 and TopMetal1 straps. The TopMetal1 straps are
 the sector's supply pins and connect down to the cells' Metal1 rails. The
 Metal5 straps cross the SRAMs' Metal4 supply pins and join the TopMetal1
-straps above them.
+straps above them. The TopMetal1 straps are 2.2 um wide at a pitch of
+37.8 um, the Metal5 straps over the SRAMs 2.0 um at 20 um, and the Metal1
+rails 0.44 um.
 
 The top has a ring at the die edge, on TopMetal2 along the north and south
 sides and on TopMetal1 along the west and east sides. TopMetal2 straps run
@@ -592,8 +620,25 @@ between the top's straps in the drop analysis. Each rail has five taps on the
 ring, three on the north side at a quarter, half and three quarters of the
 width and two on the south side at a third and two thirds. On the 3,154.0 um
 die at NBINS = 24 they stand at x = 788.5, 1,577.0 and 2,365.5 um on the
-north side and at x = 1,051.3 and 2,102.7 um on the south side. TopMetal2 lines wider than 5 um keep 5 um apart where
-they run side by side for more than 50 um, in the ring and the straps too.
+north side and at x = 1,051.3 and 2,102.7 um on the south side. The ring's
+lines are 20 um wide and 5 um apart, the TopMetal1 straps in the strips
+10 um wide in pairs 5 um apart, and those in the channels 2 um. TopMetal2
+lines wider than 5 um keep 5 um apart where they run side by side for more
+than 50 um, in the ring and the straps too.
+
+Only the taps at the middle of the north side and, through the vertical
+channel's straps, the sectors' TopMetal1 pins give a vertical path at the
+other taps' places. Release 1.0's top on this grid dropped 1.064% on VDD
+and 0.725% on VSS at 170.7 mW, with the worst point beside the vertical
+channel at mid-height, and a first grid with 10 um ring lines and one
+TopMetal1 pair a strip dropped 1.554%. The split below rests on those
+measurements.
+
+The top carries power on TopMetal1 as well as TopMetal2, where the
+requirements name TopMetal2. Two rails on one layer cannot cross, so the
+ring's west and east sides and the vertical straps are on TopMetal1, as in
+release 1.0. Metal1 stays inside the cells and under the rails at both
+levels, and signals route from Metal2.
 
 Static IR drop is limited to 2% per rail at 1.25 times the power of the peak
 workload, with every segment slot filled. The drops of the two levels add,
@@ -621,7 +666,9 @@ Average cell area
 
 The average cell area is estimated from the kit's slow Liberty view of the
 standard cells (slow_1p08V_125C) and a mix that follows the sector's
-structure. Flops are 2,942 of the 18,000 cells (section Flop counts), each
+structure. This estimate was made for NBINS = 32 before the first synthesis,
+and the synthesized area (section Sector outline) replaces it. Flops are
+2,942 of the 18,000 cells (section Flop counts), each
 taken as an sg13g2_sdfrbp_1 of 68.95 um2. The Q-only sg13g2_sdfrbpq_1 is
 63.50 um2, so the flop share is on the safe side. The logic mix is counted
 from the road array, where each road bit takes two AND-OR terms, one NAND
@@ -710,7 +757,8 @@ column.
 SRAM channels
 ~~~~~~~~~~~~~
 
-Each 160 um channel gives 42 cell rows of 3.78 um and 380 Metal3 tracks at
+Each 160 um channel gives 42 cell rows of 3.78 um, 39 of them outside the
+macros' 6 um halos, and 380 Metal3 tracks at
 the 0.42 um pitch of the kit's technology LEF. Metal1 stays inside the cells,
 and Metal5 is the grid. At the channel's east end the 128 word wires of the
 pair leave for the array, beside the 32 shared A_DIN nets and the four A_BM
@@ -808,8 +856,11 @@ Sector port budgets
 A sector's ports are timed against budgets of the core_clk period, counted
 from the mean clock arrival at the sector's registers. An input budget is
 the time the top takes before the pin, and an output budget the time the
-top needs after it. The same budgets hold at the slow and the fast corner,
-with a minimum delay of 0 ns for hold. Inputs are driven by an sg13g2_buf_2
+top needs after it. A budget is a share of the mode's period. The test
+ports carry timed transitions in shift only, at 40 ns. In func and bist
+scan_en is held low by case analysis, and test_mode has no load in the
+sector. The same budgets hold
+at the slow and the fast corner, with a minimum delay of 0 ns for hold. Inputs are driven by an sg13g2_buf_2
 (core_clk by an sg13g2_buf_8) and outputs carry 20 fF.
 
 .. list-table::
@@ -839,11 +890,12 @@ with a minimum delay of 0 ns for hold. Inputs are driven by an sg13g2_buf_2
      - core reset synchronizer in the west strip, repeaters to four sectors
    * - scan_en, test_mode, scan_in
      - 0.10
-     - 0.832
-     - the top's pins, through the south and west strips
+     - 4.000 (shift)
+     - the top's pins, through the south strip and the west strip (sectors
+       0 and 3) or the east strip (sectors 1 and 2)
    * - halo inputs
-     - 0.40
-     - 3.327
+     - 0.50
+     - 4.158
      - neighbour's road registers, out of its pins and across one channel
    * - halo outputs
      - 0.60
@@ -863,7 +915,10 @@ with a minimum delay of 0 ns for hold. Inputs are driven by an sg13g2_buf_2
      - BIST controller or the top's pins
 
 On a halo path from one sector to the next, the output budget (0.60) and the
-input budget (0.40) of the two pins sum to one period. The top's part of
+input budget (0.50) of the two pins sum to 1.1 periods, which leaves the top
+0.832 ns for the wire between the pins and the skew between the sectors.
+The halo of sectors 0 and 1, and of 2 and 3, runs up to about 1.2 mm through
+the strips. The top's part of
 every sector path is timed with the sector's Liberty view.
 
 SRAM read budget
@@ -980,7 +1035,8 @@ chains of 500 hold 4,000 flops, which covers NBINS = 40 (about 3,500 flops).
 
 The top's own flops are 2,366 at 24 and 2,758 at 32 in the flow's
 synthesis. At 32 they are the segment input register and run gate (162),
-the pass-through (320), the map receive (865), the cluster finder (1,053),
+the pass-through (320), the map receive (865), the cluster finder (1,053,
+of which 1,049 are listed below),
 the candidate register (97) and the slave, link, TAP, BIST controller and
 synchronizers (261). Of the cluster finder's flops at 32, 512 hold the copy
 of the map and 196 the counts, lower halves and full flags at E13, 109 the

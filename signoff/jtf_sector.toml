@@ -55,7 +55,7 @@ input_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = ["halo_prev_in*", "halo_next_in*"]
-input_pct = [0.0, 40.0]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["halo_prev_out*", "halo_next_out*"]

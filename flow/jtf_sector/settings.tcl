@@ -14,7 +14,8 @@ set scan_twins {
 # macros, north to south: SL0 SL1 SL2 SL3
 set macro_orientations {R0 MX R0 MX}
 # At 24 bins a channel of 130 um overflowed the global route at the south
-# channel's mouth (306 overflows, Metal3 and Metal4); 160 um routes clean.
+# channel's mouth (306 overflows after repair, Metal3 and Metal4); 160 um
+# routes clean.
 set pair_channel 160.0
 set macro_halo_x 10.0
 set macro_halo_y 6.0
