@@ -223,21 +223,21 @@ include scripts/sim/sim.mk
 include scripts/phys/phys.mk
 include scripts/handoff/handoff.mk
 
-# sign-off: the command's full run at each level, the sector first because the
-# top's levels check reads its verdict, then the project's own checks, each
-# of them also seen failing on its bad inputs. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# sign-off: the command's full run at each level, then the project's own
+# checks, each of them also seen failing on its bad inputs. Every part runs
+# even when an earlier one fails, and the target fails if any did.
 #
-# The flow is brought up to date first, one stage at a time. The sign-off
-# runs then go side by side with the own checks that read only the flow's
-# final files (GDS, netlists, databases) and with every bad-input case that
-# does not read a sign-off run; flat timing, the layout targets (which read
-# the sign-off SPEF) and the flat timing cases follow. In the parallel steps
-# make takes the final files as they stand (-o), so that no flow stage and no
-# stage's content check runs twice at once.
-.PHONY: signoff signoff-sector signoff-top signoff-levels signoff-own signoff-own-cases
+# The sector's flow comes first, since the top is built on its views. The
+# sector's sign-off and the own checks that read only the sector then run
+# beside the top's flow. The top's sign-off (whose levels check reads the
+# sector's verdict) follows with the checks that read both levels' final
+# files, and last the checks that read the sign-off runs (flat timing, the
+# layout targets). Files already built are held (-o) in the steps that run
+# side by side, so that no flow stage and no stage's content check runs
+# twice at once.
+.PHONY: signoff signoff-sector signoff-top signoff-own signoff-own-cases signoff-top-flow signoff-sector-checks
 signoff-sector: $(SECTOR_B)/6_final.gds
-	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_SECTOR_CORES)
 
 signoff-top: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES)
@@ -246,28 +246,35 @@ signoff-own: check-floorplan checks-sim check-phys
 signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases
 
 SIGNOFF_JOBS ?= 6
+# The sector's sign-off shares the machine with the top's route.
+SIGNOFF_SECTOR_CORES ?= 3
 # The top's final extraction and views are built too: sign-off does not read
 # them, but the hand-off does, and a changed ECO must not leave them stale.
-SIGNOFF_BUILT := $(SECTOR_B)/3_place.odb $(SECTOR_B)/6_final.gds $(SECTOR_B)/6_final.v \
-  $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)
+SIGNOFF_SECTOR_BUILT := $(SECTOR_B)/3_place.odb $(SECTOR_B)/6_final.gds $(SECTOR_B)/6_final.v $(SECTOR_VIEWS)
+SIGNOFF_TOP_BUILT := $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)
+SIGNOFF_BUILT := $(SIGNOFF_SECTOR_BUILT) $(SIGNOFF_TOP_BUILT)
+SIGNOFF_SECTOR_HOLD := $(addprefix -o ,$(SIGNOFF_SECTOR_BUILT))
 SIGNOFF_HOLD := $(addprefix -o ,$(SIGNOFF_BUILT))
-SIGNOFF_BESIDE := signoff-levels check-floorplan checks-sim check-tm2-spacing check-antenna-strict \
-  check-floorplan-cases checks-sim-cases check-layout-targets-cases check-tm2-spacing-cases \
+SIGNOFF_SECTOR_CHECKS := signoff-sector check-floorplan check-floorplan-cases check-scan-shift-sector \
+  check-reset-x-sector check-reset-x-cases check-scan-shift-cases
+SIGNOFF_BESIDE := signoff-top check-scan-shift-top check-reset-x-top check-bist-gate check-bist-gate-cases \
+  check-tm2-spacing check-antenna-strict check-layout-targets-cases check-tm2-spacing-cases \
   check-antenna-strict-cases
 SIGNOFF_AFTER := check-flat-timing check-layout-targets check-flat-timing-cases
 
-signoff-levels:
-	@status=0; \
-	  for part in signoff-sector signoff-top; do \
-	    $(MAKE) --no-print-directory $(SIGNOFF_HOLD) $$part || { echo "$$part FAILED"; status=1; }; \
-	  done; \
-	  exit $$status
+signoff-top-flow:
+	@$(MAKE) --no-print-directory $(SIGNOFF_SECTOR_HOLD) $(SIGNOFF_TOP_BUILT) || { echo "the top's flow FAILED"; exit 1; }
+
+signoff-sector-checks:
+	@$(MAKE) --no-print-directory -k -j 4 -O $(SIGNOFF_SECTOR_HOLD) $(SIGNOFF_SECTOR_CHECKS) \
+	  || { echo "the sector's sign-off or an own check on the sector FAILED (make's Error lines name it)"; exit 1; }
 
 signoff:
-	@$(MAKE) --no-print-directory $(SIGNOFF_BUILT) || { echo "the flow FAILED"; exit 1; }
+	@$(MAKE) --no-print-directory $(SIGNOFF_SECTOR_BUILT) || { echo "the sector's flow FAILED"; exit 1; }
 	@status=0; \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-top-flow signoff-sector-checks || status=1; \
 	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) -O $(SIGNOFF_HOLD) $(SIGNOFF_BESIDE) \
-	    || { echo "sign-off or an own check FAILED (make's Error lines name it)"; status=1; }; \
+	    || { echo "the top's sign-off or an own check FAILED (make's Error lines name it)"; status=1; }; \
 	  $(MAKE) --no-print-directory -k $(SIGNOFF_HOLD) $(SIGNOFF_AFTER) \
 	    || { echo "an own check on the sign-off runs FAILED (make's Error lines name it)"; status=1; }; \
 	  if [ $$status = 0 ]; then echo "SIGNOFF AND OWN CHECKS PASS"; fi; \
