@@ -221,6 +221,7 @@ clean-sector:
 -include flow/jtf_top/top.mk
 include scripts/sim/sim.mk
 include scripts/phys/phys.mk
+include scripts/phys/sector_view.mk
 include scripts/handoff/handoff.mk
 
 # sign-off: the command's full run at each level, the sector first because the
@@ -242,8 +243,8 @@ signoff-sector: $(SECTOR_B)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES)
 
-signoff-own: check-floorplan checks-sim check-phys
-signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases
+signoff-own: check-floorplan checks-sim check-phys check-sector-view
+signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases check-sector-view-cases
 
 SIGNOFF_JOBS ?= 6
 # The top's final extraction and views are built too: sign-off does not read
@@ -252,8 +253,8 @@ SIGNOFF_BUILT := $(SECTOR_B)/3_place.odb $(SECTOR_B)/6_final.gds $(SECTOR_B)/6_f
   $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)
 SIGNOFF_HOLD := $(addprefix -o ,$(SIGNOFF_BUILT))
 SIGNOFF_BESIDE := signoff-levels check-floorplan checks-sim check-tm2-spacing check-antenna-strict \
-  check-floorplan-cases checks-sim-cases check-layout-targets-cases check-tm2-spacing-cases \
-  check-antenna-strict-cases
+  check-sector-view check-floorplan-cases checks-sim-cases check-layout-targets-cases check-tm2-spacing-cases \
+  check-antenna-strict-cases check-sector-view-cases
 SIGNOFF_AFTER := check-flat-timing check-layout-targets check-flat-timing-cases
 
 signoff-levels:
