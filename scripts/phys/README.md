@@ -1,10 +1,11 @@
 ## Physical checks
 
-Four checks cover the targets that `signoff` does not measure. Each prints
+Five checks cover the targets that `signoff` does not measure. Each prints
 one line per figure with its limit (`ok` or `MISS`) and ends in PASS or FAIL.
 A check that cannot read an input, parse a report or time a path fails. The
-targets are in scripts/phys/phys.mk, which the Makefile includes, and
-`make check-phys` runs all four. Each check has a `-cases` target that runs it
+targets are in scripts/phys/phys.mk and scripts/phys/sector_view.mk, which
+the Makefile includes, and `make check-phys` runs the first four; `make
+signoff` runs the sector view check beside them. Each check has a `-cases` target that runs it
 on a bad input kept in tests/cases/ and fails unless the check fails there.
 
 | check | command | reads |
@@ -12,6 +13,7 @@ on a bad input kept in tests/cases/ and fails unless the check fails there.
 | flat timing | `make check-flat-timing` | both levels' layout/final.v and parasitics/CORNER.spef from the sign-off runs in build/signoff/jtf_sector and build/signoff/jtf_top (the sector's SPEF once per instance with `read_spef -path`), constraints/jtf_top.sdc in func, shift and bist, the kit's Liberty at the slow and fast corners |
 | layout targets | `make check-layout-targets` | 6_final.odb of each level, the SPEF of the sign-off run made from that database (else the flow's own, else wires estimated from placement, which the output names), each level's SDC in every mode and corner |
 | TopMetal2 spacing | `make check-tm2-spacing` | the top's 6_final.gds |
+| sector view | `make check-sector-view` | the sector build's 6_final.v with 6_final_slow.spef, 6_final.spef (typ) and 6_final_fast.spef, and views/jtf_sector_{slow,typ,fast}.lib (PHYS_VIEW_BUILD, PHYS_VIEW_VIEWS), constraints/jtf_sector.sdc, the kit's Liberty at every corner |
 
 Flat timing reports setup and hold WNS and TNS in each mode at both corners,
 recovery and removal included, and the core_clk skew between the top's
@@ -95,6 +97,34 @@ Every check fails on its bad inputs (`make check-phys-cases`):
 | flat timing | no sector SPEF | the input that cannot be read |
 | layout targets | the sector database with its decap removed, one mux2 spare left, a spare input cut, chain 2 broken at its first flop, the busiest clock leaf made sg13g2_buf_1 and the start utilization set to 40% (phys_layout_bad_database.tcl), read with a clock-path slew limit of 20 ps (phys_clock_slew_bad.sdc) | each of those eight figures |
 | TopMetal2 spacing | a GDS with two 10 um straps 4 um apart over 100 um beside three pairs that keep the rule (phys_tm2_spacing_bad.py) | exactly that one pair |
+
+### Sector view against flat timing
+
+`make check-sector-view` times the sector twice at each corner under the
+same constraints: once flat, from its final netlist and the flow's
+extraction at that corner, and once as its Liberty view, instantiated in a
+wrapper with the netlist's ports (sector_view.py writes it). The flat side
+links jtf_sector itself rather than the wrapper, because OpenSTA keeps a
+net's parasitics with its driver, and under a wrapper the wrapper's port
+drives each input net, so the wire from the sector's pin to its port buffer
+would go unread. Both sides read constraints/jtf_sector.sdc in func as the
+view is written: scan controls free, no driving cells, and port delays
+counted from the clock's edge at the pin instead of from a register, which
+the view session has none of. The data inputs take 0.05, 0.1, 0.3, 0.7 and
+1.5 ns and core_clk 0.05, 0.1 and 0.25 ns, every pair of the two, and the
+outputs keep the SDC's 20 fF.
+
+For every port group (the port name without its bit index) it prints the
+worst setup and hold slack on each side and, at the outputs, the latest and
+earliest arrival, each at the pair of slews where the group's worst figures
+differ most, with the largest difference of any one bit. A difference over
+50 ps, a bit timed on one side only, a missing file or an unparsed line
+fails the check. A group that no path reaches on either side (test_mode,
+which has no load in the sector) is listed as untimed.
+
+`make check-sector-view-cases` copies the slow view with rst_n's setup
+values 0.1 ns lower (phys_sector_view_shift.py), and must see the check
+fail at rst_n and nowhere else, and fail again on a missing view.
 
 ### Stricter antenna deck
 
