@@ -296,14 +296,25 @@ The Liberty views give core_rst_n a setup of -2.870 ns at slow, -1.863 ns
 at typ and -1.302 ns at fast against core_clk (hand-off).
 
 An integrator who reuses jtf_sector in a design of its own should know
-that its Liberty view reads rst_n 0.36 to 0.38 ns more optimistic than
-flat timing of the same wires: on the closing build the top's view read
-u_sector1/rst_n at +0.774 ns where the flat timing read the table words
-behind it at +0.397 ns, and the kit's fill takes up to 0.51 ns more from
-that path. jtf_top keeps at least 1.1 ns at each sector's rst_n in its own
-view (run record Metal fill on the final timing of both levels, section
-The reset chain's repair), and flat timing with fill reads +0.255 ns
-there at worst.
+that the Liberty view of release 1.0 reads rst_n 0.36 to 0.38 ns more
+optimistic than flat timing of the same wires: on the closing build the
+top's view read u_sector1/rst_n at +0.774 ns where the flat timing read the
+table words behind it at +0.397 ns, and the kit's fill takes up to 0.51 ns
+more from that path. jtf_top keeps at least 1.1 ns at each sector's rst_n
+in its own view (run record Metal fill on the final timing of both levels,
+section The reset chain's repair), and flat timing with fill reads
++0.255 ns there at worst.
+
+That view leaves the 5% derates out of every input's setup and hold values
+and takes them at an ideal slew, and it gives each output its latest
+arrival for hold as well. Views written by abstract.tcl from commit a100816
+on carry derated values in tables over the data and clock slews and a
+second clock-to-output arc of the earliest arrival (min_delay_flag, with
+sdf_cond "min_delay" so that OpenSTA keeps both arcs). On the NBINS 24
+sector build of commit 95b31ef they agree with flat timing within 9 ps on
+every port group at every corner, where that build's views from release
+1.0's script were up to 0.79 ns off (run record The sector's Liberty view
+against flat timing). The hand-off of release 1.0 holds the older views.
 
 The resets may be released in any order. Link writes get ERROR while the
 fabric side sees the core in reset, so software waits until

@@ -449,3 +449,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - passes; 17 min 4 s (loaded machine) and 19 min 49 s (quiet)
+   * - the sector's Liberty view against flat timing (sector-view-check)
+     - e219463, a100816; build jtf_sector of 95b31ef
+     - final sector, views from its 6_final.odb, check-sector-view and its cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 1.0's view script: 87 group misses, up to 0.79 ns (rst_n setup 0.47 ns optimistic at 1.5 ns slew); new views: every group within 9 ps at slow, typ and fast

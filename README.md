@@ -135,10 +135,14 @@ Open (signoff/pending is empty; these are weaknesses, listed):
   and mutants only at 24. At the values that are not multiples of four
   only the top's design and bench checks ran (runs/nbins-function.rst).
   The bench of this commit has not run on the netlists of release 1.0.
-- The sector's Liberty view reads rst_n 0.36 to 0.38 ns more optimistic
+- Release 1.0's sector view reads rst_n 0.36 to 0.38 ns more optimistic
   than the flat timing of the same wires; the top's ECO makes up for it
   with a margin of 1.1 ns, and the sector's own reset branch still has two
-  sg13g2_buf_2 at 0.43 and 0.20 pF (runs/fill-timing.rst).
+  sg13g2_buf_2 at 0.43 and 0.20 pF (runs/fill-timing.rst). write_timing_model
+  had left out the derates and taken ideal slews. The views written since
+  a100816 agree with flat timing within 9 ps on every port group at every
+  corner on the NBINS 24 sector build, and `make check-sector-view` holds
+  them to 50 ps (runs/sector-view-check.rst); no top has been built on them.
 - The top's route stage took 4 h 42 min in the closing run, most of it in
   passes of the detailed router that run on one thread at a crowded spot
   where the south strip meets the channel between the south sectors, and
@@ -177,6 +181,7 @@ passed, unless the row names another run.
 | stricter antenna deck on the merged top GDS, ratio up to 220 | `make check-antenna-strict` | passes: two gates at up to 200.48, none over 220 (runs/top-antenna-strict.rst); the bad case fails |
 | timing with the kit's fill extracted | `make fill-timing` | 6bb0f92, same build: every level and mode meets setup and hold; sector +0.389 ns and +0.049 ns, top +0.130 ns and +0.077 ns, flat +0.130 ns and +0.042 ns (runs/fill-timing.rst) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes, in CI too; its cases fail |
+| sector Liberty views against flat timing, every port group, within 50 ps | `make check-sector-view` | not run in `make signoff` yet; on the NBINS 24 sector build of 95b31ef every group at slow, typ and fast within 9 ps with views from a100816, 87 misses with release 1.0's (runs/sector-view-check.rst); both bad cases fail |
 
 `make fill-timing` runs on its own (about 20 minutes), outside `make
 signoff`. scripts/sim/README.md and scripts/phys/README.md give the details
