@@ -271,9 +271,13 @@ slow view with rst_n's setup values 0.1 ns lower fails at rst_n alone
 Not checked
 -----------
 
-- The top has not been built on the new views, so its timing with them is
-  not known. Its hold at the sector outputs will read earlier arrivals than
-  before, and rst_n and every input will need more slack.
+- The top has not been placed or routed on the new views, so its timing
+  with them is not known. Its hold at the sector outputs will read earlier
+  arrivals than before, and rst_n and every input will need more slack.
+  The top's synthesis (`make top-synth` in a build folder of its own, 12,122
+  cells) and `signoff run signoff/jtf_top.toml --early` on that netlist with
+  `-D sector_views` at the new views both ran and passed (sdc, constrained
+  and exceptions); OpenROAD and OpenSTA read the views without a warning.
 - The slews come from a range, not from the top: at NBINS 24 no top exists.
   Beyond 1.5 ns of data slew or 0.3 ns of clock slew the tables extrapolate.
 - The clock tree path arcs (the latency the top's tree balances against)
