@@ -28,8 +28,8 @@ data below, the core_clk pin then loaded its port with 0.02 pF instead of
 Both sides take the SDC as the view is written: scan controls free, no
 driving cells (SDC_NO_DRIVERS), port delays counted from the clock's edge at
 the pin rather than from a register that the view session does not have,
-and 20 fF on every output. No sector build of the top exists at NBINS 24, so
-the slews at its sector pins are not known. The data inputs therefore take
+and 20 fF on every output. No top has been laid out at NBINS 24, so the
+slews at its sector pins are not known. The data inputs therefore take
 0.05, 0.1, 0.3, 0.7 and 1.5 ns and core_clk 0.05, 0.1 and 0.25 ns, each pair
 of the two. For every port group and corner the check prints the worst setup
 and hold slack of each side and, at outputs, the latest and earliest
