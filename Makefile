@@ -221,6 +221,7 @@ clean-sector:
 -include flow/jtf_top/top.mk
 include scripts/sim/sim.mk
 include scripts/phys/phys.mk
+include scripts/phys/sector_view.mk
 include scripts/handoff/handoff.mk
 
 # sign-off: the command's full run at each level, then the project's own
@@ -242,8 +243,8 @@ signoff-sector: $(SECTOR_B)/6_final.gds
 signoff-top: $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES)
 
-signoff-own: check-floorplan checks-sim check-phys
-signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases
+signoff-own: check-floorplan checks-sim check-phys check-sector-view
+signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases check-sector-view-cases
 
 SIGNOFF_JOBS ?= 6
 # The sector's sign-off shares the machine with the top's route.
@@ -256,7 +257,7 @@ SIGNOFF_BUILT := $(SIGNOFF_SECTOR_BUILT) $(SIGNOFF_TOP_BUILT)
 SIGNOFF_SECTOR_HOLD := $(addprefix -o ,$(SIGNOFF_SECTOR_BUILT))
 SIGNOFF_HOLD := $(addprefix -o ,$(SIGNOFF_BUILT))
 SIGNOFF_SECTOR_CHECKS := signoff-sector check-floorplan check-floorplan-cases check-scan-shift-sector \
-  check-reset-x-sector check-reset-x-cases check-scan-shift-cases
+  check-reset-x-sector check-reset-x-cases check-scan-shift-cases check-sector-view check-sector-view-cases
 SIGNOFF_BESIDE := signoff-top check-scan-shift-top check-reset-x-top check-bist-gate check-bist-gate-cases \
   check-tm2-spacing check-antenna-strict check-layout-targets-cases check-tm2-spacing-cases \
   check-antenna-strict-cases
