@@ -20,7 +20,11 @@ set target_utilization_pct 46.0
 set utilization_tolerance_pct 1.0
 set aspect_limit 1.05
 set orientations {R0 MX R0 MX}
-set channel_target 130.0
+# 160 um channels at the default NBINS, release 1.0's 130 um at 32
+set channel_target 160.0
+if {[info exists ::env(NBINS)] && $::env(NBINS) eq "32"} {
+  set channel_target 130.0
+}
 set channel_tolerance 10.0
 set keepout_min 5.0
 set chain_target 8
