@@ -458,3 +458,39 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - release 1.0's view script: 87 group misses, up to 0.79 ns (rst_n setup 0.47 ns optimistic at 1.5 ns slew); new views: every group within 9 ps at slow, typ and fast
+   * - sector at NBINS 24, 130 um channels (sector-24)
+     - 94408fc
+     - global route
+     - -0.07
+     - n/a
+     - not run
+     - 103 first, 306 after repair
+     - not run
+     - 1,392.00 x 1,391.04 um die, 45.98%
+   * - sector at NBINS 24, 160 um channels, trial v1 (sector-24)
+     - 94408fc with 160 um
+     - global route
+     - 0.00
+     - n/a
+     - not run
+     - 0, 0
+     - not run
+     - same outline
+   * - sector at NBINS 24, run A, reset tree (sector-24)
+     - ac5ff2f
+     - GDS and views
+     - +0.327
+     - 0
+     - +0.050
+     - 0, 0
+     - 0 (router)
+     - 91,559 instances with decap and fill, 49.19%
+   * - sector at NBINS 24, run B, halo input budget 0.50 (sector-24)
+     - 69389da
+     - GDS, views, full sign-off
+     - +0.341 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0, 0
+     - 0 (sign-off drc passes)
+     - SIGNOFF FAIL: electrical (one SRAM output at 72.36 fF), record (release 1.0's figures)

@@ -728,3 +728,66 @@ build/jtf_top/6_final.gds` ran only the two GDS stages again:
 levels' sign-off and the own checks, with the sector's release run and
 `make fill-timing` beside its sector part and the top's release run
 beside its top part.
+
+The derivative at NBINS 24
+--------------------------
+
+The sector of the first full pass at 24 bins (run B of runs/sector-24.rst,
+commit 69389da) was built at eight threads, given on the command line
+(``NUM_CORES=8``; the default in flow/common/platform.mk is still six).
+Times come from the stage stamps, the outputs and ``reports/*_runtime.txt``.
+
+.. list-table:: jtf_sector at NBINS 24, eight threads
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - release 1.0 at six threads
+   * - synthesis
+     - about 20 s (run A)
+     - 29 s
+   * - floorplan, macros, pins, scan, power grid
+     - 6 s
+     - 11 s
+   * - placement
+     - 56 s
+     - 1 min 48 s
+   * - clock tree
+     - 42 s
+     - 65 s
+   * - global route, detailed route and antenna round
+     - 30 min 53 s
+     - 1 h 24 min 52 s
+   * - ECO
+     - 12 min 46 s
+     - 39 min 6 s
+   * - antenna stage
+     - 7 s
+     - 7 min 41 s
+   * - finish
+     - 1 min 53 s
+     - 1 min 33 s
+   * - merged GDS with fill
+     - 11 min 54 s
+     - 12 min 25 s
+   * - views, three sessions
+     - 1 min 21 s
+     - 64 s
+   * - sum
+     - about 61 min
+     - 2 h 30 min
+
+The sector's full sign-off at -j 6 took 19 min 28 s (``make
+signoff-sector-checks NUM_CORES=8 SIGNOFF_SECTOR_CORES=6``, with the
+sector's own checks beside it), its drc check 1,164 s of it.
+
+The top has not been built at 24 past its global route, so the top's stage
+times, and so the length of a clean `make signoff`, are not known yet. The
+plan for the six hours: the sector's flow (about 1 hour), then the top's
+flow beside the sector's sign-off and own checks (about 20 minutes at
+three to six threads), then the top's sign-off with the checks on both
+levels and flat timing. With release 1.0's top times at twelve threads
+(jtf_top_r1: 2 h 59 min with a route stage of 1 h 58 min) and its
+sign-off of about 53 minutes, the sum is about 5 hours. The top's route
+stage is the part that decides it, and its hotspot is what the top's
+floorplan at 24 works on (runs/top-floorplan-24.rst).

@@ -95,7 +95,7 @@ flat timing on run B at every corner.
 Results
 -------
 
-.. list-table:: Figures of the two runs (reports/*_figures.txt, logs)
+.. list-table:: Figures of the two runs (``reports/*_figures.txt``, logs)
    :header-rows: 1
 
    * - figure
@@ -154,7 +154,7 @@ yet.
 Stage times
 -----------
 
-.. list-table:: Wall time of run B at eight threads (stamps, outputs and *_runtime.txt)
+.. list-table:: Wall time of run B at eight threads (stamps, outputs and ``*_runtime.txt``)
    :header-rows: 1
 
    * - stage

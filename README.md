@@ -10,15 +10,89 @@ partitions (jtf_sector, each with four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs)
 under a top level (jtf_top) with an AHB-Lite slave for the tables, a 160-bit
 pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
 
+Release 1.0 was built and signed off at NBINS = 32 track-phi bins per
+sector. The design now defaults to NBINS = 24, the lowest accepted value,
+which puts the chip nearest the requirements' cell estimate, and this
+derivative is being laid out with outlines of its own. The RTL is the same
+at every setting, read through one define.
+
 ![Routed jtf_top](doc/images/jtf_top_routed.png)
 
-The picture is the routed top level (3,267.84 x 3,394.86 um) of the closing
-build, signed off at commit 6bb0f92: the four sectors as grey abstracts, the
+The picture is release 1.0's routed top level (3,267.84 x 3,394.86 um) of
+the closing build, signed off at commit 6bb0f92: the four sectors as grey abstracts, the
 top's Metal2 to Metal5 wiring in blue, green, red and violet in the strips
 and channels, and the five TopMetal2 supply taps of each rail (orange). It
 is drawn by `make readme-picture` from the build's 6_final.def.
 
-## Status
+## The derivative at NBINS 24
+
+The sector has had its first full pass, from synthesis to the merged GDS,
+its timing views and a full `signoff run`. The top has been floorplanned and
+placed through global route on placed sector views; it has not been routed
+at 24, so neither the top's sign-off nor flat timing across the hierarchy
+has run, and the RTL is not frozen yet.
+
+- Sector: build jtf_sector at commit 69389da, eight threads, 60 min 40 s
+  from floorplan to views (runs/sector-24.rst, run B). Its die is
+  1,392.00 x 1,391.04 um (1,936,328 um2), sized from the synthesized cell
+  area at 46%, with 160 um SRAM channels where 130 um overflowed the global
+  route 306 times after repair.
+- `signoff run signoff/jtf_sector.toml` on that build: SIGNOFF FAIL with 28
+  checks passed. electrical fails on one SRAM output,
+  superlayer[2].u_table.u_sram/A_DOUT[32] at 72.36 fF against the macro's
+  64 fF, which stands in signoff/pending. record failed against release
+  1.0's figures, and a `--record` run renewed runs/signoff.csv for the
+  derivative.
+- The sector's rst_n now has a designed tree of 322 buffers, and its views
+  agree with flat timing of the same wires within 9 ps on every port group
+  at slow, typ and fast (`make check-sector-view`, runs/sector-view-check.rst),
+  where release 1.0's views read rst_n 0.47 ns optimistic on this build.
+- The plan for 24 (the specification's floorplan, clocking, power and
+  sizes) was worked through once from the requirements alone, and its 14
+  faults are rows P1 to P14 of doc/design_review.rst. The halo input budget
+  went from 0.40 to 0.50 of the period for P1.
+- The sector's clock skew, 0.214 ns in the flow's figure at slow, is over
+  the 150 ps limit inside a clock group, and the top's layout targets,
+  spares and decap at 24 have not been measured.
+- At NBINS = 32 the flow's synthesis gives both levels' netlists byte for
+  byte as release 1.0's (sha256 be667f13... and 709f8417..., at commit
+  ac5ff2f), with release 1.0's floorplan settings kept in
+  flow/jtf_sector/settings_n32.tcl.
+
+| target | limit | measured at NBINS 24 | run |
+|---|---|---|---|
+| sector die outline | at most 2,098,000 um2 | 1,392.00 x 1,391.04 um, 1,936,328 um2 | goals check of the sector's sign-off at 69389da |
+| top die outline | at most 11,094,000 um2 | 3,154.0 x 3,282.1 um planned (10.35 mm2) | specification, section Top outline |
+| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,954, top 12,118 | flow synthesis (runs/nbins-flow-synthesis.rst) |
+| sector utilization at the start | 46% | 45.98% | check-floorplan at 69389da |
+| sector placed WNS, slow | at least -0.416 ns (5% of the period) | -0.20 ns | run B (runs/sector-24.rst) |
+| sector global route | 0 overflow | 0 before and after repair | run B |
+| sector slack, every mode and corner | at least 0 | setup +0.341 ns, hold +0.044 ns | sign-off at 69389da |
+| sector DRC, LVS, antennas | clean | pass, pass, pass | sign-off at 69389da |
+| sector electrical | no pin over its limit | one SRAM output over (72.36 fF against 64 fF) | sign-off at 69389da; pending |
+| sector views against flat timing | within 50 ps a port group | within 9 ps | check-sector-view at 037470a on run B |
+| sector scan chains | at most 500 flops | 8 of at most 295 | check-floorplan at 69389da |
+| sector spares | about 1.5%, every flop within 150 um of each kind | 483 (2.12% of the placed instances), 129.8 um | check-floorplan at 69389da |
+| sector decap | at least half the free sites | 80.7% | run B, finish stage |
+| sector clock skew | at most 150 ps | 0.214 ns (flow's figure, slow) | run B, finish stage; check-layout-targets not run |
+
+Open at NBINS 24, besides the top's layout and sign-off:
+
+- The sector's SRAM output A_DOUT[32] of SL2 over its load limit
+  (signoff/pending), and the sector's clock skew over 150 ps. Its earliest
+  sink is a load port register and its latest an SL3 word register.
+- The sector still puts a diode beside each of its 306 data inputs, ahead
+  of need. Its abstract LEF now carries each pin's antenna figures for the
+  top's own check, so these diodes can go once the top's antenna repair is
+  seen to cover the nets.
+- Flat timing reads each sector's SPEF under its instance, which may leave
+  out the wire from a sector pin to its port buffer (0.083 pF on core_clk,
+  at most 0.009 pF on the other ports of run B). Not yet measured.
+- A clean `make signoff` from an empty build folder has not run at 24. The
+  target now runs the sector's sign-off and own checks beside the top's
+  flow; its time is known for the sector only (runs/run-times.rst).
+
+## Release 1.0
 
 Both levels are signed off, and release 1.0 is commit 6bb0f92.
 
@@ -46,7 +120,7 @@ Both levels are signed off, and release 1.0 is commit 6bb0f92.
 - signoff/pending is empty. `make handoff` wrote the hand-off of both levels
   from this build (doc/integration.rst).
 - NBINS, the track-phi bins per sector, is set for a whole build by one
-  define (rtl/jtf_defines.svh, 32 unless `make NBINS=N` gives 24 to 40).
+  define (rtl/jtf_defines.svh, now 24 unless `make NBINS=N` gives 24 to 40).
   The RTL, the model and both benches read it. At 32 the flow's synthesis
   gives both levels' netlists byte for byte as release 1.0's sources do,
   so release 1.0's layout and sign-off figures stand
@@ -61,7 +135,7 @@ Both levels are signed off, and release 1.0 is commit 6bb0f92.
   synthesis puts the chip nearest the 84,000-cell estimate at NBINS = 24: 95,934 cells, 85,285
   without the buffers that placement removes.
 
-## Targets and measured results
+### Targets and measured results of release 1.0
 
 Figures come from the closing build and `make signoff` at commit 6bb0f92
 (both levels' sign-off and the own checks), unless the row names another
@@ -120,7 +194,7 @@ locked limit misstates the requirements: the cells limits are ceilings
 against a runaway synthesis, and the requirements' cell counts are
 estimates.
 
-Open (signoff/pending is empty; these are weaknesses, listed):
+Open at release 1.0 (its signoff/pending was empty; these are weaknesses, listed):
 
 - The cell counts of release 1.0 (NBINS = 32) are over the requirements'
   estimates, with the function neither padded nor cut. The flow's
