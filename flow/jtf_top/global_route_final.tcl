@@ -43,45 +43,6 @@ repair_timing -hold -hold_margin $route_hold_margin
 move_off_sectors
 detailed_placement
 
-# antenna diodes at the sectors
-# The sector's abstract carries no antenna figures, so a net that crosses
-# its edge is unprotected as far as the checker knows. Every sector input
-# gets a diode just outside its pin, and every gate that a sector drives a
-# diode beside it.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  upvar diode_master diode_master diodes diodes block block
-  set diode [odb::dbInst_create $block $diode_master antenna_sector_$diodes]
-  $diode setLocation [expr {round($x)}] [expr {round($y)}]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] - x y
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {$load eq $iterm || ![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
-        lassign [$gate getLocation] x y
-        add_diode $net $x $y
-      }
-    }
-  }
-}
-puts "sector antenna diodes: $diodes"
-global_connect
-move_off_sectors
-detailed_placement
-check_placement -verbose
-
 # final global route
 utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion.rpt \
@@ -102,12 +63,36 @@ set incremental_overflow [route_overflow [utl::teeStringEnd]]
 if {$incremental_overflow >= 0} {
   set overflow $incremental_overflow
 }
+
+# antenna diodes where the global routes need them
+# The sector's abstract carries the gate and diffusion areas behind its
+# pins, so the checker sees both ends of a net that crosses a sector's edge.
+# Diodes go in for 30% under the limit, as in the sector, to leave room for
+# the detailed router's longer wires.
+set antenna_ratio_margin 30
+set antenna_nets_before [check_antennas -report_file $::env(BUILD_DIR)/reports/5_1_antennas_first.rpt]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc count_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $::diode_master} {
+      incr count
+    }
+  }
+  return $count
+}
+set diodes_before [count_diodes]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_ratio_margin
+set diodes [expr {[count_diodes] - $diodes_before}]
+check_placement -verbose
+global_connect
+set antenna_nets_after [check_antennas -report_file $::env(BUILD_DIR)/reports/5_1_antennas.rpt]
 estimate_parasitics -global_routing
 
 set report $::env(BUILD_DIR)/reports/5_1_groute.txt
 set channel [open $report w]
 puts $channel "overflow before repair $first_overflow, after repair and diodes $overflow"
-puts $channel "sector antenna diodes $diodes"
+puts $channel "antenna nets on the global routes $antenna_nets_before, diodes $diodes, nets left $antenna_nets_after"
 foreach corner {slow fast} {
   puts $channel [format "%s: worst setup slack %.3f ns, total %.3f ns; worst hold slack %.3f ns, total %.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
