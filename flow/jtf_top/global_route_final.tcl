@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/congestion_map.tcl
 set ::SDC_SCAN_FREE 1
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/4_2_spares.odb
@@ -35,6 +36,8 @@ utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_first.rpt \
   -allow_congestion -verbose
 set first_overflow [route_overflow [utl::teeStringEnd]]
+write_congestion_map 5_1_first
+draw_congestion 5_1_first
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 estimate_parasitics -global_routing

@@ -122,14 +122,15 @@ $(eval $(call top_stage,dpl,detail_place.tcl,$(TOP_BUILD)/3_1_gpl.odb $(TOP_FLOW
 $(eval $(call top_stage,timing,timing.tcl,$(TOP_BUILD)/3_2_place.odb,reports/3_timing.rpt))
 $(eval $(call top_stage,groute,global_route.tcl,$(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/route_rc.tcl,4_groute.odb))
 $(eval $(call top_stage,picture,picture.tcl,$(TOP_BUILD)/3_2_place.odb,jtf_top_placed.png 3_2_place.def))
+$(eval $(call top_stage,congestion,congestion.tcl,$(TOP_BUILD)/4_groute.odb $(TOP_FLOW)/congestion_map.tcl $(TOP_FLOW)/congestion_picture.py,reports/4_groute_hotspots.txt jtf_top_4_groute_congestion.png))
 
 .PHONY: top-place
-top-place: top-timing top-groute top-picture
+top-place: top-timing top-groute top-picture top-congestion
 
 # clock trees, spares, routing, fill and the ECO round
 $(eval $(call top_stage,cts,cts.tcl,$(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/clock_balance.tcl,4_1_cts.odb))
 $(eval $(call top_stage,spares,spares.tcl,$(TOP_BUILD)/4_1_cts.odb,4_2_spares.odb))
-$(eval $(call top_stage,route_global,global_route_final.tcl,$(TOP_BUILD)/4_2_spares.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/route_rc.tcl,5_1_groute.odb))
+$(eval $(call top_stage,route_global,global_route_final.tcl,$(TOP_BUILD)/4_2_spares.odb $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/route_rc.tcl $(TOP_FLOW)/congestion_map.tcl $(TOP_FLOW)/congestion_picture.py,5_1_groute.odb))
 $(eval $(call top_stage,route,detail_route.tcl,$(TOP_BUILD)/5_1_groute.odb $(TOP_FLOW)/routing.tcl,5_2_route.odb,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_stage,fill,finish.tcl,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/routing.tcl,6_1_fill.odb,$(TOP_ROUTE_THREADS)))
 
