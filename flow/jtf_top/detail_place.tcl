@@ -78,6 +78,14 @@ check_placement -verbose
 source $::env(FLOW_DIR)/scan_stitch.tcl
 # the chain ports' buffers onto rows
 detailed_placement
+
+# A chain's last flop drives its scan_out buffer on the south edge, up to
+# 4 mm away: unrepaired, that net put 1 pF on the Q of pt_out[20] at NBINS
+# 24, 0.84 ns short to its port. So the chain nets get repair too.
+estimate_parasitics -placement
+repair_design
+move_off_sectors
+detailed_placement
 check_placement -verbose
 
 # utilization of each strip, block and channel, by cell centres
