@@ -337,7 +337,8 @@ global_placement -density $place_density
 # the rows level with the mouth close up instead: in that band, each half
 # of the strip between its end and the channel's centre is compressed into
 # the part between its end and the mouth's edge, so that every cell keeps
-# its order and the band's density rises evenly, by about a fifth.
+# its order and the band's density rises evenly (by a fifth at 32 bins, a
+# seventh at 24).
 lassign [dict get $strips cluster] x0 y0 x1 y1
 set spread_moved 0
 set spread_max 0

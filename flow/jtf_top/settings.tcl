@@ -30,12 +30,21 @@ set channel_strap_spacing 2.0
 # higher in capacitance, 1.0 ns asks for the same repeaters, where 0.75 ns
 # put 528 in the vertical channel (364 cells before) and overflowed the
 # global router at the channels' cross.
-set place_density 0.55
+set place_density 0.45
 set strip_density 0.60
 set repair_slew 1.0
 
 # The cluster block is wire-bound: at 74% its rows overflowed the router on
-# every layer, so it is sized for about half that before repair.
-set cluster_density 0.40
-set mouth_width 150.0
+# every layer, so it is sized for about half that before repair. At NBINS 24
+# the map receivers and repeaters packed the rows beside the channel's mouth
+# full, with the router's tracks there 90% used or more; a lower density, a
+# narrower mouth for the 132 map wires and a lower placement target spread
+# them (runs/top-floorplan-24.rst).
+set cluster_density 0.34
+set mouth_width 100.0
 set mouth_depth 90.0
+
+# release 1.0's floorplan, built at NBINS 32
+if {[info exists ::env(NBINS)] && $::env(NBINS) eq "32"} {
+  source $::env(FLOW_DIR)/settings_n32.tcl
+}

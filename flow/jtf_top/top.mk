@@ -38,7 +38,7 @@ TOP_ENV = \
   TECH_LEF=$(TOP_TECH_LEF) SC_LEF=$(TOP_SC_LEF) \
   STD_SLOW_LIB=$(TOP_STD_SLOW_LIB) STD_FAST_LIB=$(TOP_STD_FAST_LIB) \
   SECTOR_LEF=$(abspath $(TOP_SECTOR_LEF)) SECTOR_SLOW_LIB=$(abspath $(TOP_SECTOR_SLOW_LIB)) \
-  SECTOR_FAST_LIB=$(abspath $(TOP_SECTOR_FAST_LIB)) THREADS=$(TOP_THREADS)
+  SECTOR_FAST_LIB=$(abspath $(TOP_SECTOR_FAST_LIB)) THREADS=$(TOP_THREADS) NBINS=$(NBINS)
 
 top_openroad = cd $(TOP_BUILD) && env $(TOP_ENV) THREADS=$(1) openroad -no_init -no_splash -threads $(1) -exit
 
@@ -64,7 +64,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SECTOR)
+TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/settings_n32.tcl $(TOP_SDC) $(TOP_SECTOR)
 
 # synthesis
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_DIR=$(CURDIR) \
@@ -98,7 +98,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # and the thread count if it is not TOP_THREADS
 define top_stage
 $(TOP_BUILD)/stamps/$(1): FORCE $(3) $(TOP_SECTOR)
-	$$(call top_stamp,$(3) $(TOP_FLOW)/$(2) $(TOP_COMMON),$(1) threads $(or $(5),$(TOP_THREADS)),$(addprefix $(TOP_BUILD)/,$(4)))
+	$$(call top_stamp,$(3) $(TOP_FLOW)/$(2) $(TOP_COMMON),$(1) threads $(or $(5),$(TOP_THREADS))$(NBINS_STAMP),$(addprefix $(TOP_BUILD)/,$(4)))
 
 $(addprefix $(TOP_BUILD)/,$(4)) &: $(TOP_BUILD)/stamps/$(1)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -139,7 +139,7 @@ $(eval $(call top_stage,fill,finish.tcl,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/r
 # the nominal one.
 define top_extract
 $(TOP_BUILD)/stamps/extract_$(1): FORCE $(TOP_BUILD)/$(1).odb $(TOP_SECTOR)
-	$$(call top_stamp,$(TOP_BUILD)/$(1).odb $(TOP_FLOW)/extract.tcl $(TOP_COMMON),extract_$(1) threads $(TOP_ROUTE_THREADS),$(addprefix $(TOP_BUILD)/$(1),.spef _slow.spef _typ.spef _fast.spef))
+	$$(call top_stamp,$(TOP_BUILD)/$(1).odb $(TOP_FLOW)/extract.tcl $(TOP_COMMON),extract_$(1) threads $(TOP_ROUTE_THREADS)$(NBINS_STAMP),$(addprefix $(TOP_BUILD)/$(1),.spef _slow.spef _typ.spef _fast.spef))
 
 $(addprefix $(TOP_BUILD)/$(1),.spef _slow.spef _typ.spef _fast.spef) &: $(TOP_BUILD)/stamps/extract_$(1)
 	@echo "openroad extract.tcl -> $(1).spef"
@@ -188,7 +188,7 @@ TOP_STD_TYP_LIB ?= $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/,jtf_top.lef jtf_top_slow.lib jtf_top_typ.lib jtf_top_fast.lib)
 
 $(TOP_BUILD)/stamps/views: FORCE $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SECTOR)
-	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_FLOW)/views.tcl $(TOP_COMMON) $(TOP_SECTOR_TYP_LIB),views threads $(TOP_THREADS),$(TOP_VIEWS))
+	$(call top_stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_FLOW)/views.tcl $(TOP_COMMON) $(TOP_SECTOR_TYP_LIB),views threads $(TOP_THREADS)$(NBINS_STAMP),$(TOP_VIEWS))
 
 $(TOP_VIEWS) &: $(TOP_BUILD)/stamps/views
 	@mkdir -p $(TOP_BUILD)/views
