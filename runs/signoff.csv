@@ -3,18 +3,18 @@ jtf_sector,bench_cycles_per_crossing,3
 jtf_sector,bench_latency_cycles,17
 jtf_sector,bench_max_latency_cycles,17
 jtf_sector,bench_min_latency_cycles,17
-jtf_sector,cell_area_um2,424459
-jtf_sector,core_area_um2,2.07317e+06
-jtf_sector,die_area_um2,2.09795e+06
+jtf_sector,cell_area_um2,341574
+jtf_sector,core_area_um2,1.91252e+06
+jtf_sector,die_area_um2,1.93633e+06
 jtf_sector,excepted_endpoints,0
 jtf_sector,exceptions,3
-jtf_sector,hold_slack_ns,0.04298
+jtf_sector,hold_slack_ns,0.043857
 jtf_sector,period_ns,8.3166
-jtf_sector,power_mw,32.0321
-jtf_sector,setup_slack_ns,0.510719
-jtf_sector,synth_cells,26874
-jtf_sector,timed_endpoints,28863
-jtf_sector,wire_length_um,2.27065e+06
+jtf_sector,power_mw,25.0034
+jtf_sector,setup_slack_ns,0.341136
+jtf_sector,synth_cells,20954
+jtf_sector,timed_endpoints,23547
+jtf_sector,wire_length_um,1.87296e+06
 jtf_top,bench_cycles_per_crossing,3
 jtf_top,bench_latency_cycles,17
 jtf_top,bench_max_latency_cycles,17

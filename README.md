@@ -41,8 +41,9 @@ has run, and the RTL is not frozen yet.
   checks passed. electrical fails on one SRAM output,
   superlayer[2].u_table.u_sram/A_DOUT[32] at 72.36 fF against the macro's
   64 fF, which stands in signoff/pending. record failed against release
-  1.0's figures, and a `--record` run renewed runs/signoff.csv for the
-  derivative.
+  1.0's figures; a `signoff run signoff/jtf_sector.toml --record` on the
+  same build (its verdict FAIL on electrical alone) renewed the sector's
+  rows of runs/signoff.csv for the derivative.
 - The sector's rst_n now has a designed tree of 322 buffers, and its views
   agree with flat timing of the same wires within 9 ps on every port group
   at slow, typ and fast (`make check-sector-view`, runs/sector-view-check.rst),
@@ -69,6 +70,7 @@ has run, and the RTL is not frozen yet.
 | sector global route | 0 overflow | 0 before and after repair | run B |
 | sector slack, every mode and corner | at least 0 | setup +0.341 ns, hold +0.044 ns | sign-off at 69389da |
 | sector DRC, LVS, antennas | clean | pass, pass, pass | sign-off at 69389da |
+| sector static IR drop | at most 0.3% | VDD 0.064%, VSS 0.034% at 25.0 mW | sign-off at 69389da |
 | sector electrical | no pin over its limit | one SRAM output over (72.36 fF against 64 fF) | sign-off at 69389da; pending |
 | sector views against flat timing | within 50 ps a port group | within 9 ps | check-sector-view at 037470a on run B |
 | sector scan chains | at most 500 flops | 8 of at most 295 | check-floorplan at 69389da |
