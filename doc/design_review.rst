@@ -590,9 +590,10 @@ the kit's sheet resistance and an assumed 0.15 to 0.20 fF/um.
        sector and its sign-off ports), so the pair leaves the top 0.1 of
        the period, 0.832 ns. The sector's halo inputs had 2.46 ns of slack
        at 0.40 on the routed sector at 17edaca.
-     - Sector sign-off at 24 with the new budget, and flat timing of the
-       halo paths (check-flat-timing) once the top is built at 24. Open
-       until then.
+     - Sector sign-off at 24 with the new budget (build jtf_sector at
+       69389da): slack passes in every mode and corner, setup +0.341 ns.
+       Flat timing of the halo paths (check-flat-timing) once the top is
+       built at 24. Open until then.
    * - P2
      - At the vertical channel's south end the south strip's east-west
        traffic (192 halo wires of sectors 2 and 3, the 41 or more inputs
@@ -617,8 +618,8 @@ the kit's sheet resistance and an assumed 0.15 to 0.20 fF/um.
        timed in shift at 40 ns (4 ns); in func and bist scan_en is held
        by case analysis, and test_mode has no load in the sector. The specification says so and
        names the east strip for sectors 1 and 2.
-     - Sign-off of both levels in shift mode. Open until the first full
-       pass at 24.
+     - Sign-off of both levels in shift mode. The sector's passes at
+       69389da; the top's is open until its first full pass at 24.
    * - P4
      - The reset tree was described as root, branch and leaf, which reaches
        8 x 8 x 8 = 512 sinks, against 2,224.
@@ -626,9 +627,10 @@ the kit's sheet resistance and an assumed 0.15 to 0.20 fF/um.
      - The specification gives the tree as built: 322 buffers in four
        levels under the port (root, two branch levels, leaves) and how the
        root net reaches the channel mouths.
-     - The placement log's reset tree line at 17edaca (322 buffers, six
-       branches under the root, sinks 136, 1,962 and 126 by region), and
-       recovery in the sector's sign-off. Open until the sign-off.
+     - The placement log's reset tree line at 69389da (322 buffers, six
+       branches under the root, sinks 136, 1,963 and 125 by region), and
+       the sector's sign-off at 69389da, whose slack check passes in every
+       mode and corner with recovery included. Closed.
    * - P5
      - The top's reset to u_sector1, from a synchronizer in the west strip
        along the north strip, is about 5.5 mm, 1.5 to 2.3 ns against the
