@@ -322,7 +322,7 @@ The root net runs along the north channel to its mouth, where the north
 channel's branch stands, and on east of the column to the other branches.
 The south channel's branch stands at its own mouth, so that no branch
 crosses the column. At 24 bins this gives four levels under the port and
-322 buffers for 136, 1,962 and 126 sinks in the north channel, the east
+322 buffers for 136, 1,963 and 125 sinks in the north channel, the east
 area and the south channel. The top's view of a sector therefore sees one strong input at rst_n.
 In release 1.0 this branch was left to repair, and its first buffer, an
 sg13g2_buf_2, drove 0.43 pF.
