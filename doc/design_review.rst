@@ -607,8 +607,11 @@ the kit's sheet resistance and an assumed 0.15 to 0.20 fF/um.
        by the north and east strips), with the horizontal track count in
        the specification beside the vertical one.
      - The top's first global route at 24 with no overflow and no hotspot
-       there, and its detailed route without a stalled window (run record
-       Top floorplan at NBINS 24). Open.
+       there, and its detailed route without a stalled window. At 7df15ac
+       the route stage's global route has no overflow, but its hottest
+       windows still lie at the channel's foot at 97 to 99% use (run
+       record Top at NBINS 24 on the final sector, through global route);
+       the detailed route has not run. Open.
    * - P3
      - The test ports' budget of 0.10 of the period reads as 0.832 ns, too
        short for the 2.7 to 4.2 mm from the south pins to sectors 1 and 2,

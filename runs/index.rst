@@ -494,3 +494,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0, 0
      - 0 (sign-off drc passes)
      - SIGNOFF FAIL: electrical (one SRAM output at 72.36 fF), record (release 1.0's figures)
+   * - top at NBINS 24 on the final sector (top-24)
+     - 7df15ac
+     - global route of the route stage
+     - +0.205 (placed -0.112)
+     - 0
+     - +0.104 fast
+     - 0, 0 (placed top: 2)
+     - not run
+     - 3,154.0 x 3,282.1 um planned; 33 diodes for 97 antenna nets

@@ -790,4 +790,4 @@ levels and flat timing. With release 1.0's top times at twelve threads
 (jtf_top_r1: 2 h 59 min with a route stage of 1 h 58 min) and its
 sign-off of about 53 minutes, the sum is about 5 hours. The top's route
 stage is the part that decides it, and its hotspot is what the top's
-floorplan at 24 works on (runs/top-floorplan-24.rst).
+floorplan at 24 works on (runs/top-24.rst).

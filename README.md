@@ -27,9 +27,9 @@ is drawn by `make readme-picture` from the build's 6_final.def.
 ## The derivative at NBINS 24
 
 The sector has had its first full pass, from synthesis to the merged GDS,
-its timing views and a full `signoff run`. The top has been floorplanned and
-placed through global route on placed sector views; it has not been routed
-at 24, so neither the top's sign-off nor flat timing across the hierarchy
+its timing views and a full `signoff run`. The top has been floorplanned,
+placed and taken through its clock tree and global route on that sector's
+views (runs/top-24.rst); it has not been routed in detail at 24, so neither the top's sign-off nor flat timing across the hierarchy
 has run, and the RTL is not frozen yet.
 
 - Sector: build jtf_sector at commit 69389da, eight threads, 60 min 40 s
@@ -67,6 +67,9 @@ has run, and the RTL is not frozen yet.
 | cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,954, top 12,118 | flow synthesis (runs/nbins-flow-synthesis.rst) |
 | sector utilization at the start | 46% | 45.98% | check-floorplan at 69389da |
 | sector placed WNS, slow | at least -0.416 ns (5% of the period) | -0.20 ns | run B (runs/sector-24.rst) |
+| top placed WNS, slow | at least -0.416 ns | -0.112 ns | build jtf_top at 7df15ac (runs/top-24.rst) |
+| top global route | 0 overflow | 0 before and after repair in the route stage; setup +0.205 ns, hold +0.104 ns fast | build jtf_top at 7df15ac |
+| top antenna diodes at global route | only where needed | 33 for 97 nets over the ratio (release 1.0: about 2,040 ahead of need) | build jtf_top at 7df15ac |
 | sector global route | 0 overflow | 0 before and after repair | run B |
 | sector slack, every mode and corner | at least 0 | setup +0.341 ns, hold +0.044 ns | sign-off at 69389da |
 | sector DRC, LVS, antennas | clean | pass, pass, pass | sign-off at 69389da |
