@@ -260,7 +260,7 @@ passed, unless the row names another run.
 | stricter antenna deck on the merged top GDS, ratio up to 220 | `make check-antenna-strict` | passes: two gates at up to 200.48, none over 220 (runs/top-antenna-strict.rst); the bad case fails |
 | timing with the kit's fill extracted | `make fill-timing` | 6bb0f92, same build: every level and mode meets setup and hold; sector +0.389 ns and +0.049 ns, top +0.130 ns and +0.077 ns, flat +0.130 ns and +0.042 ns (runs/fill-timing.rst) |
 | floorplan and scan targets of the placed sector | `make check-floorplan` | passes, in CI too; its cases fail |
-| sector Liberty views against flat timing, every port group, within 50 ps | `make check-sector-view` | not run in `make signoff` yet; on the NBINS 24 sector build of 95b31ef every group at slow, typ and fast within 9 ps with views from a100816, 87 misses with release 1.0's (runs/sector-view-check.rst); both bad cases fail |
+| sector Liberty views against flat timing, every port group, within 50 ps | `make check-sector-view` | part of `make signoff` (with the sector); on run B of the NBINS 24 sector (69389da, views of 037470a) every group at slow, typ and fast within 9 ps, test_mode untimed on both sides; 87 misses with release 1.0's view script on the build of 95b31ef (runs/sector-view-check.rst); both bad cases fail |
 
 `make fill-timing` runs on its own (about 20 minutes), outside `make
 signoff`. scripts/sim/README.md and scripts/phys/README.md give the details
@@ -286,7 +286,7 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | `make sector-abstract` | the sector's LEF and a Liberty for each corner, a session each, from the final database once it exists |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-gds` | top stages under build/jtf_top, through the merged GDS |
 | `make top-views` | the top's abstract LEF and a Liberty model for each corner, a session each, from the final database |
-| `make signoff` | the flow of both levels brought up to date (the top's final extraction and views included), then `signoff run` in full at the sector and then the top beside the own checks and failing cases that read only final files, then flat timing, the layout targets and the flat timing cases on the sign-off runs; `SIGNOFF_CORES` (8) and `SIGNOFF_JOBS` (6) set its parallelism |
+| `make signoff` | the sector's flow brought up to date, then the top's flow beside the sector's `signoff run` and its own checks, then the top's `signoff run` beside the checks that read both levels' final files, then flat timing, the layout targets and the flat timing cases on the sign-off runs; `SIGNOFF_SECTOR_CORES` (3), `SIGNOFF_CORES` (8) and `SIGNOFF_JOBS` (6) set its parallelism |
 | `make handoff` | the hand-off views of both levels, the scan shift and March C- logs and a manifest, from the final databases and sign-off runs, into build/handoff |
 | `make readme-picture` | the README's picture from the top's final DEF |
 | `make fill-timing` | both levels extracted with the kit's fill and timed against the extraction without it |
