@@ -151,6 +151,31 @@ the slow corner in the flow's own figure, is over the 150 ps limit inside a
 clock group; release 1.0's sector had 136 ps. Its cause has not been read
 yet.
 
+The SRAM output load
+--------------------
+
+Run B's sign-off failed electrical on one pin at slow and typ in every
+mode: superlayer[2].u_table.u_sram/A_DOUT[32] at 72.36 fF (slow) against
+the macro's 64 fF. The ECO buffered SRAM inputs near their slew limit but
+not SRAM outputs near their load limit, and sign-off's extraction reads
+the route heavier than the flow's. The ECO stage now puts an sg13g2_buf_2
+beside each SRAM output whose load passes 80% of its limit in the flow's
+extraction, on the pin's side of the macro, and the buffer drives the word
+register.
+
+Run C reran the stages from the ECO on run B's routed database, in a copy
+of the build. Its log::
+
+  eco_sram_output10119 at superlayer\[2\].u_table.u_sram/A_DOUT[32]
+  eco_sram_output10120 at superlayer\[2\].u_table.u_sram/A_DOUT[53]
+
+``signoff run signoff/jtf_sector.toml --only electrical,slack`` on run C:
+every electrical item passes (the only failure was the pending row, now
+removed, under which nothing failed) and the slack check passes with setup
++0.232 ns and hold +0.044 ns. Setup lost 0.109 ns to the buffer on the
+A_DOUT path, which ends at a word register. The full sign-off of run C has
+not run.
+
 Stage times
 -----------
 

@@ -96,13 +96,13 @@ proc clear_decap {names room_x room_rows} {
 
 # SRAM input pins whose slew comes within the fraction of their limit at
 # either corner, as {instance terminal} of the database
-proc sram_pins_near_limit {fraction} {
+proc sram_pins_near_limit {fraction {check -max_slew}} {
   set srams {}
   foreach inst [jtf_sram_insts] {
     dict set srams [string map {\\ {}} [$inst getName]] [$inst getName]
   }
   utl::teeStringBegin
-  report_check_types -max_slew -max_count 20000 -no_line_splits
+  report_check_types $check -max_count 20000 -no_line_splits
   set text [utl::teeStringEnd]
   set pins {}
   foreach line [split $text "\n"] {
@@ -141,6 +141,9 @@ set cap_margin 10
 set setup_margin 0.05
 set hold_margin 0.02
 set sram_slew_fraction 0.85
+# Sign-off's extraction reads the SRAM outputs' routes up to 12% heavier than
+# the flow's (A_DOUT[32] of SL2: 72.36 fF against the macro's 64 fF).
+set sram_load_fraction 0.80
 set sram_buffer sg13g2_buf_2
 set room_x 8.0
 set room_rows 2
@@ -178,6 +181,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $buffer setLocation $pin_x $y
     $buffer setPlacementStatus PLACED
     puts "[$buffer getName] at [get_full_name $load]"
+    incr sram_buffers
+  }
+
+  # An SRAM output near its load limit gets a buffer beside the pin, which
+  # then drives the word register.
+  foreach pin [sram_pins_near_limit $sram_load_fraction -max_capacitance] {
+    lassign $pin inst_name terminal
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $terminal]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach candidate [get_pins -of_objects [get_cells $inst_name]] {
+      if {[get_property $candidate lib_pin_name] eq $terminal} {
+        set driver $candidate
+      }
+    }
+    insert_buffer -buffer_cell $sram_buffer -net [get_nets -of_objects $driver] \
+      -buffer_name eco_sram_output -net_name eco_sram_output_net
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match eco_sram_output* [[$other getInst] getName]]} {
+        set buffer [$other getInst]
+      }
+    }
+    set height [[$buffer getMaster] getHeight]
+    if {[$inst getOrient] eq "MX"} {
+      set y [expr {$pin_y + [jtf_dbu 1.0]}]
+    } else {
+      set y [expr {$pin_y - [jtf_dbu 1.0] - $height}]
+    }
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+    puts "[$buffer getName] at $inst_name/$terminal"
     incr sram_buffers
   }
   jtf_figure eco_round$round sram_buffers $sram_buffers
