@@ -38,9 +38,12 @@ has run, and the RTL is not frozen yet.
   area at 46%, with 160 um SRAM channels where 130 um overflowed the global
   route 306 times after repair.
 - `signoff run signoff/jtf_sector.toml` on that build: SIGNOFF FAIL with 28
-  checks passed. electrical fails on one SRAM output,
+  checks passed. electrical failed on one SRAM output,
   superlayer[2].u_table.u_sram/A_DOUT[32] at 72.36 fF against the macro's
-  64 fF, which stands in signoff/pending. record failed against release
+  64 fF. The ECO now buffers SRAM outputs near their load limit (2f5bdbf),
+  and on the sector rerun from its ECO (run C) `signoff run --only
+  electrical,slack` passes electrical, with setup +0.232 ns; the full
+  sign-off of run C has not run, and signoff/pending is empty. record failed against release
   1.0's figures; a `signoff run signoff/jtf_sector.toml --record` on the
   same build (its verdict FAIL on electrical alone) renewed the sector's
   rows of runs/signoff.csv for the derivative.
@@ -74,7 +77,7 @@ has run, and the RTL is not frozen yet.
 | sector slack, every mode and corner | at least 0 | setup +0.341 ns, hold +0.044 ns | sign-off at 69389da |
 | sector DRC, LVS, antennas | clean | pass, pass, pass | sign-off at 69389da |
 | sector static IR drop | at most 0.3% | VDD 0.064%, VSS 0.034% at 25.0 mW | sign-off at 69389da |
-| sector electrical | no pin over its limit | one SRAM output over (72.36 fF against 64 fF) | sign-off at 69389da; pending |
+| sector electrical | no pin over its limit | run B: one SRAM output over (72.36 fF against 64 fF); run C: none | sign-off at 69389da; `--only electrical,slack` on run C at 2f5bdbf |
 | sector views against flat timing | within 50 ps a port group | within 9 ps | check-sector-view at 037470a on run B |
 | sector scan chains | at most 500 flops | 8 of at most 295 | check-floorplan at 69389da |
 | sector spares | about 1.5%, every flop within 150 um of each kind | 483 (2.12% of the placed instances), 129.8 um | check-floorplan at 69389da |
@@ -83,8 +86,7 @@ has run, and the RTL is not frozen yet.
 
 Open at NBINS 24, besides the top's layout and sign-off:
 
-- The sector's SRAM output A_DOUT[32] of SL2 over its load limit
-  (signoff/pending), and the sector's clock skew over 150 ps. Its earliest
+- The sector's clock skew over 150 ps. Its earliest
   sink is a load port register and its latest an SL3 word register.
 - The sector still puts a diode beside each of its 306 data inputs, ahead
   of need. Its abstract LEF now carries each pin's antenna figures for the
