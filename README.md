@@ -86,8 +86,9 @@ has run, and the RTL is not frozen yet.
 
 Open at NBINS 24, besides the top's layout and sign-off:
 
-- The sector's clock skew over 150 ps. Its earliest
-  sink is a load port register and its latest an SL3 word register.
+- The sector's clock skew is over 150 ps in the flow's figure (0.214 ns
+  at slow). Its earliest sink is a load port register and its latest an
+  SL3 word register; the layout targets check has not run at 24.
 - The sector still puts a diode beside each of its 306 data inputs, ahead
   of need. Its abstract LEF now carries each pin's antenna figures for the
   top's own check, so these diodes can go once the top's antenna repair is
