@@ -503,3 +503,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0, 0 (placed top: 2)
      - not run
      - 3,154.0 x 3,282.1 um planned; 33 diodes for 97 antenna nets
+   * - sector at NBINS 24, run C, SRAM output buffers in the ECO (sector-24)
+     - 2f5bdbf
+     - GDS and views, sign-off electrical and slack only
+     - +0.232 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0, 0
+     - 0 (router)
+     - electrical passes; two SRAM outputs buffered; ECO 452 s, GDS 698 s
