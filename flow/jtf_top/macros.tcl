@@ -52,10 +52,12 @@ foreach {index column row orientation} $places {
 # which the global router could only pass by an edge of no capacity.
 cut_rows -halo_width_x 4.0 -halo_width_y 8.0
 
-# The vertical channel keeps its rows only where it crosses the horizontal
-# one and beside the sectors' map and clock pins, for their buffers. The
-# four map buses fill most of its tracks, and the rails' supply via stacks
-# would take some of the rest elsewhere.
+# The vertical channel keeps every row when channel_rows is "all" (24 bins,
+# buses on 53% of its tracks): with rows only beside the sectors' map and
+# clock pins, the buses' repeaters piled up at the channel's foot, where the
+# buses turn into the cluster finder. With "pins" (32 bins, 70%) it keeps
+# rows only there and where it crosses the horizontal channel, because the
+# rails' via stacks would take tracks that the buses need.
 proc clear_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set left [ord::microns_to_dbu $x0]
@@ -96,6 +98,9 @@ foreach inst [$block getInsts] {
     lappend high [ord::dbu_to_microns [$box yMax]]
   }
   lappend bands [list [expr {[tcl::mathfunc::min {*}$low] - 100}] [expr {[tcl::mathfunc::max {*}$high] + 100}]]
+}
+if {$channel_rows eq "all"} {
+  set bands [list [list $south_y [expr {$north_y + $sector_height}]]]
 }
 foreach {bottom top} [list $south_y [expr {$south_y + $sector_height}] $north_y [expr {$north_y + $sector_height}]] {
   set keep [lsort -real -index 0 [lmap band $bands {

@@ -6,6 +6,7 @@ set north_strip 140.0
 set vertical_channel 60.0
 set horizontal_channel 60.0
 set core_margin 52.0
+set channel_rows all
 
 # routing grid of Metal1 to Metal5, on which the sectors and pins are put
 set x_pitch 0.48
@@ -38,8 +39,9 @@ set repair_slew 1.0
 # every layer, so it is sized for about half that before repair. At NBINS 24
 # the map receivers and repeaters packed the rows beside the channel's mouth
 # full, with the router's tracks there 90% used or more; a lower density, a
-# narrower mouth for the 132 map wires and a lower placement target spread
-# them (runs/top-floorplan-24.rst).
+# narrower mouth for the 132 map wires, a lower placement target and rows
+# for the repeaters along the whole vertical channel spread them
+# (runs/top-floorplan-24.rst).
 set cluster_density 0.34
 set mouth_width 100.0
 set mouth_depth 90.0
