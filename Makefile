@@ -326,6 +326,22 @@ ci-early: $(SECTOR_B)/3_place.odb $(SECTOR_B)/views/jtf_sector.lef top-synth
 	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_CORES) --early $(SECTOR_B)/3_place.odb --out $(CI_OUT)/jtf_sector_early
 	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES) --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/jtf_top_early
 
+# The floorplan's pictures for doc/images: the placed top and the congestion
+# of the first global route after the tree, from the DEFs that the picture
+# and route_global stages write.
+FLOORPLAN_PICTURE_NBINS := $(or $(NBINS),24)
+.PHONY: floorplan-pictures
+floorplan-pictures:
+	@for file in $(TOP_BUILD)/3_2_place.def $(TOP_BUILD)/5_1_first.def $(TOP_BUILD)/reports/5_1_first_congestion_map.txt $(TOP_SECTOR_LEF); do \
+	  [ -f $$file ] || { echo "floorplan-pictures: $$file is missing"; exit 1; }; \
+	done
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def=3_2_place.def \
+	  -rd out=$(CURDIR)/doc/images/jtf_top_placed_$(FLOORPLAN_PICTURE_NBINS).png -rd width=640 -rd height=666 \
+	  -rd lefs=$(TOP_TECH_LEF),$(TOP_SC_LEF),$(abspath $(TOP_SECTOR_LEF)) -r $(CURDIR)/flow/jtf_top/picture.py
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd def=5_1_first.def -rd map=reports/5_1_first_congestion_map.txt \
+	  -rd out=$(CURDIR)/doc/images/jtf_top_congestion_$(FLOORPLAN_PICTURE_NBINS).png -rd width=640 -rd height=666 \
+	  -rd lefs=$(TOP_TECH_LEF),$(TOP_SC_LEF),$(abspath $(TOP_SECTOR_LEF)) -r $(CURDIR)/flow/jtf_top/congestion_picture.py
+
 # The README's picture, drawn from the routed top's final DEF. The DEF and the
 # sector's LEF are checked here rather than named as prerequisites, because
 # their rules would rerun a flow stage whose inputs have changed.
