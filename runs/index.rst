@@ -449,3 +449,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - n/a
      - passes; 17 min 4 s (loaded machine) and 19 min 49 s (quiet)
+   * - top floorplan at NBINS 24 on the placed sector's views (top-floorplan-24, build jtf_top)
+     - c0a7850
+     - route_global stage (global route after the trees, repair and antenna diodes)
+     - -0.112 placed; +0.197 at global route (estimate)
+     - -0.171 placed; 0 at global route
+     - +0.080 fast, +0.164 slow (estimate)
+     - 42 in the placed trial route at the channels' cross; 0 first and after repair
+     - not run
+     - 3,153.60 x 3,281.46 um die, cluster region 34.2% before repair; 76 crowded windows on the first route (261 with release 1.0's settings); 32 diodes (1,957 with release 1.0's scripts)
