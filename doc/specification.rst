@@ -525,10 +525,11 @@ Sectors 3 and 0, and sectors 1 and 2, trade halo straight across the
 horizontal channel. Sectors 0 and 1, and sectors 2 and 3, trade it across the
 north and south ends of the vertical channel.
 
-At NBINS = 24 the die is 3,154.0 x 3,282.1 um (10.35 mm2), with a west
-strip of 150 um, an east strip of 160 um, a south strip of 300 um and a
-north strip of 140 um (section Top outline). Release 1.0's die at 32 was
-3,249.6 x 3,399.1 um.
+At NBINS = 24 the die is 3,153.60 x 3,281.46 um (10.35 mm2), with a west
+strip of 149.76 um, an east strip of 159.84 um, a south strip of 299.88 um
+and a north strip of 139.86 um on the routing grid (section Top outline;
+run record Top floorplan at NBINS 24). Release 1.0's die at 32 is
+3,267.84 x 3,394.86 um.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +566,20 @@ although the cluster finder's region already kept a mouth of 150 x 90 um
 below the channel free of cells and was placed at 40% density. At 24 bins
 the buses carry 132 wires against 176, and the floorplan must show no such
 hotspot on the first global route's congestion map before routing.
+
+At 24 bins with release 1.0's settings, the first global route found the
+same window at the channel's foot with cells on 94% of its area and its
+tracks 92% used, because the vertical channel had rows only beside the map
+pins and the buses' repeaters were legalized into the foot. The rows beside
+the mouth were packed with map receivers and repeaters as well (261
+windows of 22 um with their tracks at least 90% used and cells on at least
+90% of their area). The top at 24 therefore keeps every row of the vertical
+channel, sizes the cluster finder's region for 34% before repair, opens the
+mouth 100 um either side of the channel and places at a target density of
+0.45. On its first global route the window at the foot holds 10% cells, and
+76 crowded windows remain, most of them in the top row beside the mouth's
+corners (run record Top floorplan at NBINS 24). Release 1.0's settings stand
+at 32.
 
 The top routes signals on Metal2 to Metal5, with TopMetal1 and TopMetal2 for
 power. At NBINS of 36 or more the maps would fill over 78% of the vertical
@@ -734,9 +749,12 @@ Top outline
 ~~~~~~~~~~~
 
 The top's die is two sector dies and a 60 um channel in each direction, plus
-the strips. The strips keep release 1.0's widths, since the top's own logic
-shrinks with NBINS by less than the sectors do (202,476 um2 of cells at 24
-against 238,100 um2 at 32 in the flow's synthesis, before scan flops).
+the strips, each snapped to the routing grid. The strips keep release 1.0's
+widths, since the top's own logic shrinks with NBINS by less than the
+sectors do (202,476 um2 of cells at 24 against 238,100 um2 at 32 in the
+flow's synthesis, before scan flops). A south strip of 340 um was tried and
+did not remove the crowded rows beside the channel's mouth (run record Top
+floorplan at NBINS 24).
 
 .. list-table:: Top die at NBINS = 24 (um)
    :header-rows: 1
@@ -747,19 +765,21 @@ against 238,100 um2 at 32 in the flow's synthesis, before scan flops).
      - Channel
      - Die
    * - x
-     - 150 west, 160 east
+     - 149.76 west, 159.84 east
      - 2 x 1,392.00
-     - 60
-     - 3,154.0
+     - 60.00
+     - 3,153.60
    * - y
-     - 300 south, 140 north
+     - 299.88 south, 139.86 north
      - 2 x 1,391.04
-     - 60
-     - 3,282.1
+     - 59.64
+     - 3,281.46
 
-The south strip below the sectors is 3,154 x 300 um, 946,200 um2. It holds
-the cluster finder, the map receive and the control units, the greater part
-of the top's cells, at about 40% in the cluster finder's region.
+The south strip below the sectors is 3,153.60 x 299.88 um. It holds the
+cluster finder, the map receive and the control units, the greater part of
+the top's cells. The cluster finder's region is 2,056.8 um wide, at 34.2%
+before repair and 42.1% after placement, and the control units' region at
+26.2% and 30.3% (run record Top floorplan at NBINS 24).
 
 Top channels
 ~~~~~~~~~~~~
