@@ -1,5 +1,5 @@
 Top floorplan at NBINS 24
-========================
+=========================
 
 The top was floorplanned, placed and globally routed at NBINS = 24 on views
 of the placed sector (1,392.00 x 1,391.04 um). The sector is the main flow's

@@ -29,7 +29,10 @@ is drawn by `make readme-picture` from the build's 6_final.def.
 The sector has had its first full pass, from synthesis to the merged GDS,
 its timing views and a full `signoff run`. The top has been floorplanned,
 placed and taken through its clock tree and global route on that sector's
-views (runs/top-24.rst); it has not been routed in detail at 24, so neither the top's sign-off nor flat timing across the hierarchy
+views (runs/top-24.rst, at 7df15ac). A later floorplan (c0a7850) keeps
+every row of the vertical channel, which takes the cells at the channel's
+foot from 94% to 10% of a window's area on placed sector views
+(runs/top-floorplan-24.rst). The top has not been routed in detail at 24, so neither the top's sign-off nor flat timing across the hierarchy
 has run, and the RTL is not frozen yet.
 
 - Sector: build jtf_sector at commit 69389da, eight threads, 60 min 40 s
