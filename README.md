@@ -32,8 +32,9 @@ placed and taken through its clock tree and global route on that sector's
 views (runs/top-24.rst, at 7df15ac). A later floorplan (c0a7850) keeps
 every row of the vertical channel, which takes the cells at the channel's
 foot from 94% to 10% of a window's area on placed sector views
-(runs/top-floorplan-24.rst). The top has not been routed in detail at 24, so neither the top's sign-off nor flat timing across the hierarchy
-has run, and the RTL is not frozen yet.
+(runs/top-floorplan-24.rst). The top has not been routed in detail at 24,
+so neither the top's sign-off nor flat timing across the hierarchy has
+run, and the RTL is not frozen yet.
 
 - Sector: build jtf_sector at commit 69389da, eight threads, 60 min 40 s
   from floorplan to views (runs/sector-24.rst, run B). Its die is
@@ -46,8 +47,8 @@ has run, and the RTL is not frozen yet.
   64 fF. The ECO now buffers SRAM outputs near their load limit (2f5bdbf),
   and on the sector rerun from its ECO (run C) `signoff run --only
   electrical,slack` passes electrical, with setup +0.232 ns; the full
-  sign-off of run C has not run, and signoff/pending is empty. record failed against release
-  1.0's figures; a `signoff run signoff/jtf_sector.toml --record` on the
+  sign-off of run C has not run, and signoff/pending is empty. record
+  failed against release 1.0's figures; a `signoff run signoff/jtf_sector.toml --record` on the
   same build (its verdict FAIL on electrical alone) renewed the sector's
   rows of runs/signoff.csv for the derivative.
 - The sector's rst_n now has a designed tree of 322 buffers, and its views
@@ -69,9 +70,9 @@ has run, and the RTL is not frozen yet.
 | target | limit | measured at NBINS 24 | run |
 |---|---|---|---|
 | sector die outline | at most 2,098,000 um2 | 1,392.00 x 1,391.04 um, 1,936,328 um2 | goals check of the sector's sign-off at 69389da |
-| top die outline | at most 11,094,000 um2 | 3,154.0 x 3,282.1 um planned (10.35 mm2) | specification, section Top outline |
+| top die outline | at most 11,094,000 um2 | 3,153.60 x 3,281.46 um (10.35 mm2) from the floorplan stage; no outline check run | runs/top-floorplan-24.rst |
 | cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,954, top 12,118 | flow synthesis (runs/nbins-flow-synthesis.rst) |
-| sector utilization at the start | 46% | 45.98% | check-floorplan at 69389da |
+| sector utilization at the start | 46% | 45.98% | check-floorplan on run B |
 | sector placed WNS, slow | at least -0.416 ns (5% of the period) | -0.20 ns | run B (runs/sector-24.rst) |
 | top placed WNS, slow | at least -0.416 ns | -0.112 ns | build jtf_top at 7df15ac (runs/top-24.rst) |
 | top global route | 0 overflow | 0 before and after repair in the route stage; setup +0.205 ns, hold +0.104 ns fast | build jtf_top at 7df15ac |
@@ -82,8 +83,8 @@ has run, and the RTL is not frozen yet.
 | sector static IR drop | at most 0.3% | VDD 0.064%, VSS 0.034% at 25.0 mW | sign-off at 69389da |
 | sector electrical | no pin over its limit | run B: one SRAM output over (72.36 fF against 64 fF); run C: none | sign-off at 69389da; `--only electrical,slack` on run C at 2f5bdbf |
 | sector views against flat timing | within 50 ps a port group | within 9 ps | check-sector-view at 037470a on run B |
-| sector scan chains | at most 500 flops | 8 of at most 295 | check-floorplan at 69389da |
-| sector spares | about 1.5%, every flop within 150 um of each kind | 483 (2.12% of the placed instances), 129.8 um | check-floorplan at 69389da |
+| sector scan chains | at most 500 flops | 8 of at most 295 | check-floorplan on run B |
+| sector spares | about 1.5%, every flop within 150 um of each kind | 483 (2.12% of the placed instances), 129.8 um | check-floorplan on run B |
 | sector decap | at least half the free sites | 80.7% | run B, finish stage |
 | sector clock skew | at most 150 ps | 0.214 ns (flow's figure, slow) | run B, finish stage; check-layout-targets not run |
 
