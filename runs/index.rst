@@ -521,3 +521,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 42 in the placed trial route at the channels' cross; 0 first and after repair
      - not run
      - 3,153.60 x 3,281.46 um die, cluster region 34.2% before repair; 76 crowded windows on the first route (261 with release 1.0's settings); 32 diodes (1,957 with release 1.0's scripts)
+   * - both levels synthesized at NBINS 32 with 24 as the default (nbins-flow-synthesis)
+     - ac5ff2f
+     - synthesis (sector placed for the top's views)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - netlists byte for byte release 1.0's (be667f13..., 709f8417...)
+   * - sector sign-off record run at NBINS 24 (sector-24)
+     - 69389da
+     - full sign-off with --record
+     - +0.341 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - n/a
+     - drc passes
+     - SIGNOFF FAIL on electrical alone; 16 figures written to runs/signoff.csv

@@ -162,6 +162,17 @@ Commit f67073d then made the cluster finder work at any NBINS from 24 to 40
 netlists at 24, 28, 32, 36 and 40 are the same byte for byte before and
 after it.
 
+With 24 as the default
+----------------------
+
+After the default changed to 24 (94408fc), both levels were synthesized
+again at NBINS = 32 in main's build folders (``make top-synth NBINS=32
+SECTOR_ABSTRACT_SOURCE=3_place.odb NUM_CORES=2``, which ran the sector's
+synthesis, floorplan stages and placement with release 1.0's floorplan
+settings first) at commit ac5ff2f. build/jtf_sector_n32/1_synth.v has sha256
+be667f1325b9... and build/jtf_top_n32/1_synth.v 709f841782f9..., release
+1.0's netlists byte for byte. Their sign-off was not run again.
+
 Not run
 -------
 

@@ -176,6 +176,17 @@ removed, under which nothing failed) and the slack check passes with setup
 A_DOUT path, which ends at a word register. The full sign-off of run C has
 not run.
 
+Run B's full sign-off (``make signoff-sector-checks NUM_CORES=8
+SIGNOFF_SECTOR_CORES=6``) ended in SIGNOFF FAIL with 28 checks passed:
+electrical as above, and record, since runs/signoff.csv still held release
+1.0's figures at 32 bins (cell area 424,459 um2 recorded against 341,574,
+setup slack 0.511 against 0.341 ns). ``signoff run signoff/jtf_sector.toml
+--record -j 8`` on the same build wrote the derivative's 16 figures; its
+verdict was FAIL on electrical alone. The own checks beside it passed:
+check-floorplan (after its planned channel was set to 160 um at 24),
+scan shift and four-state reset on the final netlist, the view check and
+every bad-input case.
+
 Stage times
 -----------
 
