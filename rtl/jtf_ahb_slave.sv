@@ -66,6 +66,7 @@ module jtf_ahb_slave (
   logic [3:0]  threshold_sync;
 
   logic        address_phase;
+  logic        reset_taken;
   logic        table_access;
   logic        register_known;
   logic        format_error;
@@ -184,6 +185,13 @@ module jtf_ahb_slave (
       end
     endcase
 
+    // a transfer handed over in reset
+    if (reset_taken) begin
+      phase_next = PHASE_ERROR_FIRST;
+      stall_next = 1'b1;
+      response_next = 1'b1;
+    end
+
     if (address_phase) begin
       if (access_error) begin
         phase_next = PHASE_ERROR_FIRST;
@@ -270,7 +278,15 @@ module jtf_ahb_slave (
 
   assign ahb_hrdata = read_active ? read_value : 32'd0;
 
+  // transfer met in reset
+  // The bus still hands this slave an address phase in reset when another slave's data phase ends there,
+  // and the data phase is then this slave's. This flop has no reset and runs through the reset, so that
+  // such a transfer ends with ERROR after the release instead of an OKAY for work never done.
+  always_ff @(posedge fab_clk) begin
+    reset_taken <= !fab_rst_n & ((ahb_hsel & ahb_hready & ahb_htrans[1]) | (reset_taken & !ahb_hready));
+  end
+
   // ready is held low until the synchronized reset is released
-  assign ahb_hreadyout = fab_rst_n & !stall;
+  assign ahb_hreadyout = fab_rst_n & !stall & !reset_taken;
 
 endmodule

@@ -1,6 +1,7 @@
 module jtf_bist_collar (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        late_n,
   input  logic        start,
   input  logic        compare,
   input  logic        expected,
@@ -26,8 +27,10 @@ module jtf_bist_collar (
   assign mismatch = compare_delay[1] && word != {64{expected_delay[1]}};
 
   // sticky fail
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A core reset clears it only with the late copy, well after bist_done has fallen, so the TAP never sees
+  // done together with cleared bits.
+  always_ff @(posedge core_clk) begin
+    if (!late_n) begin
       fail <= 1'b0;
     end else if (start) begin
       fail <= 1'b0;

@@ -2,6 +2,7 @@ module jtf_link_receiver (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_srst_n,
+  input  logic        core_late_n,
   input  logic        link_req,
   input  logic        link_kind,
   input  logic [1:0]  link_sector,
@@ -32,24 +33,27 @@ module jtf_link_receiver (
     .sync_out (request_sync)
   );
 
-  assign capture = request_sync & !link_ack & !link_full;
+  assign capture = core_srst_n & request_sync & !link_ack & !link_full;
 
-  // handshake and credit
+  // handshake
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       link_ack <= 1'b0;
+    end else if (capture) begin
+      link_ack <= 1'b1;
+    end else if (!request_sync) begin
+      link_ack <= 1'b0;
+    end
+  end
+
+  // credit, kept through the first edges of a core reset so that an acknowledged write still reaches its sector
+  always_ff @(posedge core_clk) begin
+    if (!core_late_n) begin
       link_full <= 1'b0;
-    end else begin
-      if (capture) begin
-        link_ack <= 1'b1;
-      end else if (!request_sync) begin
-        link_ack <= 1'b0;
-      end
-      if (capture) begin
-        link_full <= 1'b1;
-      end else if (write_taken) begin
-        link_full <= 1'b0;
-      end
+    end else if (capture) begin
+      link_full <= 1'b1;
+    end else if (write_taken) begin
+      link_full <= 1'b0;
     end
   end
 

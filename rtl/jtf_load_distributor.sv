@@ -1,6 +1,7 @@
 module jtf_load_distributor (
   input  logic         core_clk,
   input  logic         core_srst_n,
+  input  logic         core_late_n,
   input  logic         write_pending,
   input  logic         write_kind,
   input  logic [1:0]   write_sector,
@@ -33,19 +34,23 @@ module jtf_load_distributor (
   assign offer_left = load_valid & ~load_ready;
   assign write_taken = (|load_valid) & !(|offer_left);
 
+  // offers go on through the first edges of a core reset, as the held write may still be a table write
+  always_ff @(posedge core_clk) begin
+    if (!core_late_n) begin
+      load_valid <= 4'd0;
+    end else if (offer_start) begin
+      load_valid <= offer_target;
+    end else begin
+      load_valid <= offer_left;
+    end
+  end
+
+  // threshold read-back, four superlayers from reset on
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      load_valid <= 4'd0;
       core_threshold <= 4'hF;
-    end else begin
-      if (offer_start) begin
-        load_valid <= offer_target;
-      end else begin
-        load_valid <= offer_left;
-      end
-      if (offer_start && write_kind) begin
-        core_threshold <= write_data[3:0];
-      end
+    end else if (offer_start && write_kind) begin
+      core_threshold <= write_data[3:0];
     end
   end
 

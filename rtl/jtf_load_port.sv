@@ -1,7 +1,7 @@
 module jtf_load_port (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        srst_n,
+  input  logic        late_n,
   input  logic        load_valid,
   output logic        load_ready,
   input  logic        load_kind,
@@ -23,15 +23,16 @@ module jtf_load_port (
   logic take;
   logic threshold_write;
 
-  // The port is not ready while the synchronous clear holds the register.
-  assign load_ready = srst_n && !full;
+  // The port stays open through the first edges of a core reset, so that a table write acknowledged before
+  // the reset still reaches its SRAM, and is not ready while the late clear holds the register.
+  assign load_ready = late_n && !full;
   assign take = load_valid && load_ready;
   assign table_pending = full && !kind;
   assign threshold_write = full && kind;
 
   // load register
   always_ff @(posedge core_clk) begin
-    if (!srst_n) begin
+    if (!late_n) begin
       full <= 1'b0;
       kind <= 1'b0;
       table_superlayer <= '0;

@@ -39,6 +39,7 @@ module jtf_sector
 
   logic early_n;
   logic srst_n;
+  logic late_n;
 
   logic table_pending;
   logic [1:0] table_superlayer;
@@ -80,13 +81,14 @@ module jtf_sector
     .clk     (core_clk),
     .rst_n   (rst_n),
     .early_n (early_n),
-    .srst_n  (srst_n)
+    .srst_n  (srst_n),
+    .late_n  (late_n)
   );
 
   jtf_load_port u_load_port (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
-    .srst_n           (srst_n),
+    .late_n           (late_n),
     .load_valid       (load_valid),
     .load_ready       (load_ready),
     .load_kind        (load_kind),
@@ -176,6 +178,7 @@ module jtf_sector
     jtf_bist_collar u_collar (
       .core_clk (core_clk),
       .rst_n    (rst_n),
+      .late_n   (late_n),
       .start    (bist_start),
       .compare  (bist_compare),
       .expected (bist_expected),

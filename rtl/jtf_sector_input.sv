@@ -77,7 +77,6 @@ module jtf_sector_input
   always_ff @(posedge core_clk) begin
     if (!srst_n) begin
       bist_mode <= 1'b0;
-      bist_mode_late <= 1'b0;
       bist_men_reg <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -87,7 +86,6 @@ module jtf_sector_input
       bist_expected <= 1'b0;
     end else begin
       bist_mode <= bist_en;
-      bist_mode_late <= bist_mode;
       bist_men_reg <= bist_men;
       bist_write <= bist_wen;
       bist_read <= bist_ren;
@@ -98,19 +96,25 @@ module jtf_sector_input
     end
   end
 
+  // one edge behind A_BIST_EN at a reset too, because a held table write can use the functional port then
+  always_ff @(posedge core_clk) begin
+    bist_mode_late <= bist_mode;
+  end
+
   assign bist_enable = early_n && bist_en && bist_mode && bist_men_reg;
   assign bist_start = bist_en && !bist_mode;
 
   // address select
-  // A table write takes a slot in which its superlayer has no segment. The
-  // functional port also idles in the cycle after A_BIST_EN falls, as the
-  // SRAM datasheet requires.
+  // A table write takes a slot in which its superlayer has no segment, also
+  // in the first edges of a core reset, where reads are already gated. The
+  // functional port idles in the cycle after A_BIST_EN falls, as the SRAM
+  // datasheet requires.
   assign functional = !bist_en && !bist_mode && !bist_mode_late;
 
   for (genvar l = 0; l < NSL; l++) begin : superlayer
     assign read[l] = valid[l] && functional;
     assign write[l] = table_pending && table_superlayer == 2'(l) && !valid[l] && functional;
-    assign sram_enable[l] = early_n && (read[l] || write[l]);
+    assign sram_enable[l] = (early_n && read[l]) || write[l];
     assign sram_write[l] = write[l];
     assign sram_read[l] = read[l];
     assign sram_address[l] = valid[l] ? phi[l] : table_address;

@@ -45,6 +45,7 @@ module jtf_tap (
   logic        select_status;
   logic        done_sync;
   logic        running_sync;
+  logic [15:0] fail_sync;
   logic [15:0] fail_shown;
 
   // status from core_clk
@@ -62,8 +63,18 @@ module jtf_tap (
     .sync_out (running_sync)
   );
 
-  // the fail bits hold while done is set, so they are sampled only behind the synchronized done
-  assign fail_shown = done_sync ? bist_fail : 16'd0;
+  // The fail bits take the same two tck edges as done and are shown only with it. They change only
+  // after done has fallen, so bits sampled together with a high done are the finished run's.
+  jtf_sync2 #(
+    .WIDTH (16)
+  ) u_sync_fail (
+    .clk      (tck),
+    .rst_n    (1'b1),
+    .async_in (bist_fail),
+    .sync_out (fail_sync)
+  );
+
+  assign fail_shown = done_sync ? fail_sync : 16'd0;
 
   // controller
   always_comb begin

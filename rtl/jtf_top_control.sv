@@ -46,6 +46,7 @@ module jtf_top_control (
 );
 
   logic        fab_rst_n_int;
+  logic        core_late_n;
   logic        trst_n_int;
 
   logic        run;
@@ -86,7 +87,8 @@ module jtf_top_control (
     .clk     (core_clk),
     .rst_n   (core_rst_n_int),
     .early_n (core_early_n),
-    .srst_n  (core_srst_n)
+    .srst_n  (core_srst_n),
+    .late_n  (core_late_n)
   );
 
   jtf_reset_sync u_fab_reset_sync (
@@ -137,6 +139,7 @@ module jtf_top_control (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n_int),
     .core_srst_n  (core_srst_n),
+    .core_late_n  (core_late_n),
     .link_req     (link_req),
     .link_kind    (link_kind),
     .link_sector  (link_sector),
@@ -159,6 +162,7 @@ module jtf_top_control (
   jtf_load_distributor u_load_distributor (
     .core_clk       (core_clk),
     .core_srst_n    (core_srst_n),
+    .core_late_n    (core_late_n),
     .write_pending  (link_full),
     .write_kind     (write_kind),
     .write_sector   (write_sector),

@@ -131,10 +131,9 @@ to = ["u_control.u_link_receiver.write_sl", "u_control.u_link_receiver.write_sec
 reason = "the link's request words are held from the request's toggle until its acknowledge returns; the core takes them behind the synchronized request"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_sector*.bist_fail"]
-to = ["u_control.u_tap.data_shift"]
-reason = "the fail bits hold while BIST done is set, and the TAP's data register takes them only behind the synchronized done"
+reason = "the fail bits go through two tck flops, the same as BIST done, and the TAP shows them only with the synchronized done; they change only after done has fallen (a new run or the late clear of a core reset), so bits shown with done are the finished run's"
 
 [[crossing]]
 scheme = "other"

@@ -16,4 +16,4 @@ SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 SRAM_TYP_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 
 # Results repeat exactly only at a fixed thread count.
-NUM_CORES := 6
+NUM_CORES := 8
