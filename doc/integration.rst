@@ -9,10 +9,10 @@ supply, which it takes at five TopMetal2 taps per rail. Its ports and
 registers are specified in the chapter Interface, and its function, clocking
 and floorplan in the chapter Specification.
 
-The hand-off is built at the default NBINS of 32 track-phi bins per sector.
-The RTL accepts 24 to 40 through the define JTF_NBINS, which changes the
-map beat width, the outlines and every figure below, and no other setting
-has been laid out.
+Every figure in this chapter is release 1.0's, whose hand-off was built at
+NBINS = 32 track-phi bins per sector. Another setting of the define
+JTF_NBINS (chapter Interface) changes the map beat width, the outlines and
+these figures.
 
 Every figure below names one of these runs:
 

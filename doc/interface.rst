@@ -4,9 +4,9 @@ Interface
 This chapter gives what is seen at every port and register of jtf_top and
 jtf_sector. It is written so that a testbench can be built from it alone.
 Times are counted in rising edges of the clock named. NBINS is the number of
-track-phi bins per sector, 32 unless a build sets another value from 24 to
+track-phi bins per sector, 24 unless a build sets another value from 24 to
 40 through the define JTF_NBINS, and MAPW is the width of one map beat,
-ceil(4 NBINS / 3), which is 43 at 32 bins (32 at 24, 54 at 40).
+ceil(4 NBINS / 3), which is 32 at 24 bins (43 at 32, 54 at 40).
 
 Clocks and resets
 -----------------

@@ -286,7 +286,7 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants) at the default NBINS and at 24, the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
+| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants) at the default NBINS (24) and at 32, the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
 | `make nbins-designs NBINS=N`, `make function-nbins NBINS=N` | design descriptions with the define for NBINS = N under build/nbins/nN, and the function checks of both levels on them |
 | `make sector-synth NBINS=N`, `make top-synth NBINS=N` | any flow target at another NBINS, in build folders of its own (build/jtf_sector_nN, build/jtf_top_nN) |
 | `make sector-place`, `sector-groute`, `sector-cts`, `sector-route`, `sector-eco`, `sector-finish`, `sector-gds` | sector stages, each saving a database under build/jtf_sector |
