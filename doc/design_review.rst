@@ -257,8 +257,9 @@ Later changes
        restarted by itself.
      - medium
      - Change to the plan. The thresholds reset to four superlayers,
-       THRESHOLD reads the core's values through a synchronizer, and
-       CONTROL.run is cleared when the core is seen in reset.
+       THRESHOLD reads the value last sent to the sectors through a
+       synchronizer, and CONTROL.run is held at 0 while the core is seen in
+       reset.
      - Bench runs core_reset, min_resets, ahb and bypass, with THRESHOLD
        reading 0xF, CONTROL.run reading 0 and the candidates zero after a
        core reset alone, until software sets run. They pass in the sign-off

@@ -270,7 +270,7 @@ only waits.
    * - 0x00004
      - CONTROL
      - RW
-     - Bit 0 run. Reset 0. Cleared by fab_rst_n and when the core is seen in reset.
+     - Bit 0 run. Reset 0. Held at 0 while STATUS.core_reset is 1, so a write of 1 then has no effect.
    * - 0x00008
      - STATUS
      - RO, W1C
@@ -284,9 +284,10 @@ only waits.
      - WO
      - Table window. Writes go over the link; reads get ERROR.
 
-Any other offset in 0x00000 to 0x0FFFC gets ERROR. Every access with ahb_hsize
-other than 2, or with ahb_haddr[1:0] not zero, gets ERROR. A write that gets
-ERROR changes nothing.
+Any other offset in 0x00000 to 0x0FFFC gets ERROR. Every access with
+ahb_hsize other than 2, or with ahb_haddr[1:0] not zero, gets ERROR. A write
+that gets ERROR changes nothing. Bits not listed read 0, and writes to them
+are ignored.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -322,9 +323,11 @@ ERROR changes nothing.
 Writing 1 to a sticky bit clears it. The other bits ignore writes. A sticky bit
 that is set in the same cycle as it is cleared stays set.
 
-THRESHOLD reads the thresholds that the core holds, through a synchronizer.
-After core reset they read 0xF. A read issued at least four fab_clk cycles
-after a THRESHOLD write's response shows the written value.
+THRESHOLD reads the value last sent to the sectors, through a synchronizer.
+A sector whose load port holds a table write applies the value once that
+write has gone. After core reset THRESHOLD reads 0xF. A read issued at
+least four fab_clk cycles after a THRESHOLD write's response shows the
+written value.
 
 Table window
 ~~~~~~~~~~~~
@@ -356,6 +359,8 @@ Responses
      - Two-cycle ERROR, with no wait state before it. Refused when the core
        is in reset, when BIST is running, or when the link receiver still
        holds an earlier write (link_full). STATUS bit 8, 9 or 10 is set.
+       When more than one reason holds, only the bit of the first of core
+       reset, BIST and full is set.
    * - decode, direction or size error
      - Two-cycle ERROR, and STATUS bit 11 is set.
 
