@@ -385,20 +385,24 @@ Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A table write and a segment read on one SRAM: the read has the slot. The
-  write waits in the sector's load port for a slot in which that SRAM has no
-  valid segment. With run high and every slot of that superlayer filled, it
-  waits until a slot is free, and later link writes get ERROR (link_full)
-  meanwhile.
+  write waits in the sector's load port and takes the first cycle in which
+  that SRAM has no valid segment. It needs no seg_frame. With run high and
+  every slot of that superlayer filled, it waits until a slot is free, and
+  later link writes get ERROR (link_full) meanwhile.
 - Whether a segment read in the crossing that follows a table write sees the
   new word depends on the slot the write took, so the order is free there.
   Every crossing whose slot 0 comes after the write's AHB response plus 12
   core_clk cycles with a free slot sees it.
-- A threshold write takes effect at a crossing boundary: every crossing is
-  matched with one threshold. Which of the crossings in flight is the first
-  to use the new value is free.
+- A threshold write takes effect at a crossing boundary, and every crossing
+  is matched with one threshold. Which of the crossings in flight is the
+  first to use the new value is free. Each sector switches at a crossing
+  boundary of its own, so while one sector's load port is busy the sectors
+  can switch in different crossings. In a sector whose load port holds no
+  table write, every crossing whose slot 0 comes 12 core_clk cycles or more
+  after the write's response uses the new value.
 - A write during BIST gets ERROR and is dropped. A write that got OKAY just
-  before the fabric side saw BIST start waits in its sector's load port and is
-  applied after the run.
+  before the fabric side saw BIST start waits in the link receiver, with
+  STATUS.link_full set through the run, and is applied after the run.
 - Back-to-back AHB writes are served in order, each with its own wait states.
 - CONTROL.run changing in the middle of a crossing takes effect at the next
   slot 0.
@@ -438,7 +442,7 @@ An offer is taken at an edge where load_valid and load_ready are both high.
 Once load_valid is high it stays high, with every payload port stable, until
 it is taken. load_ready is high while the sector's load register is empty and
 does not depend on load_valid in the same cycle. A table write goes to its
-SRAM in the first slot in which that SRAM has no valid segment read, and the
+SRAM in the first cycle in which that SRAM has no valid segment read, and the
 register is empty again from the next edge. A threshold write is applied one
 edge after it is taken.
 
@@ -575,8 +579,8 @@ changes on the falling edge of tck and is low outside Shift-IR and Shift-DR.
 Setting the request starts one March C- run on all 16 SRAMs at once: up w0;
 up r0, w1; up r1, w0; down r0, w1; down r1, w0; up r0. That is 5,120
 operations, one per core_clk cycle. Before it the controller holds the
-segments at the next crossing boundary and waits until no table write is
-pending; after it, done is set and the segments are released at the next
+segments at the next crossing boundary and waits until the sectors' load
+ports are empty. After it, done is set and the segments are released at the next
 crossing boundary. A BIST run overwrites the tables. Clearing the request
 aborts a run, returns the SRAMs to their functional ports and clears done.
 Test-Logic-Reset clears the request, whether it is reached through trst_n or

@@ -178,7 +178,7 @@ Sector partition
        branch, the word register at A_DOUT and A_DLY tied high.
    * - load port
      - Valid/ready port that takes one table or threshold write. A table
-       write goes to its SRAM in a slot where that SRAM has no valid segment
+       write goes to its SRAM in a cycle where that SRAM has no valid segment
        read. A threshold write is applied at once and takes effect at a
        crossing boundary.
    * - road array
@@ -456,9 +456,9 @@ BIST
 ----
 
 The TAP's MBIST_CTRL instruction sets the BIST request, which reaches the
-BIST controller through a synchronizer. The controller waits until no table
-write is pending, stops the segments at the next crossing boundary and runs
-March C- on all 16 SRAMs at once at core_clk: up w0, up r0 w1, up r1 w0,
+BIST controller through a synchronizer. The controller holds the segments
+at the next crossing boundary, waits until the sectors' load ports are empty
+and runs March C- on all 16 SRAMs at once at core_clk: up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0, up r0. That is 5,120 operations on 512 words, about
 43 us. The same operation goes to all four sectors, which register it once
 and drive their four SRAMs' BIST pins from those registers.
