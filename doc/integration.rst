@@ -380,9 +380,8 @@ by the scan shift simulation.
      - tck
      - 63 (64 flops, the tdo flop on the falling edge)
 
-436 shift cycles (17.4 us at 40 ns) load every chain. The TAP follows IEEE
-1149.1 with a 4-bit instruction register, and every code not listed selects
-BYPASS.
+436 shift cycles (17.4 us at 40 ns) load every chain. The TAP has a 4-bit
+instruction register, and every code not listed selects BYPASS.
 
 .. list-table::
    :header-rows: 1

@@ -79,8 +79,9 @@ set back to four superlayers and must be written again before processing goes
 on. The core minimum of 16 cycles (133 ns) covers that detection and the
 withdrawal of a pending request (60 ns), so the core never sees a request that
 the fabric has already ended. The fabric minimum of 8 cycles covers the
-synchronizers on both sides of the request and acknowledge. The TAP minimum
-is that of IEEE 1149.1 with margin.
+synchronizers on both sides of the request and acknowledge. trst_n clears
+the TAP and the BIST request without a clock edge, and its minimum is
+margin.
 
 Segment input
 -------------
@@ -549,7 +550,11 @@ cycle after each change of bist_en, as the SRAM datasheet requires.
 BIST and the TAP
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP controller, instruction register (4 bits), BYPASS and IDCODE follow
+IEEE 1149.1. There is no boundary register, so EXTEST, SAMPLE and PRELOAD
+are not provided, and their codes select BYPASS. The controller stays in
+Test-Logic-Reset on the first two tck edges after trst_n rises, whatever tms
+is, so a tester holds tms high on them.
 
 .. list-table:: Instructions
    :header-rows: 1

@@ -232,7 +232,7 @@ Top level
        core ready level to the fabric, and the load distributor that offers
        each write to its sector's load port.
    * - TAP
-     - IEEE 1149.1 with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS.
+     - Test access port with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS.
    * - BIST controller
      - March C- on all 16 SRAMs at once at core_clk through their BIST ports,
        started and read by the TAP through synchronizers.

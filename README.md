@@ -8,7 +8,7 @@ superlayers and sends up to eight track candidates, sorted by curvature class,
 17 cycles after the crossing. The core is built in IHP SG13G2 as four sector
 partitions (jtf_sector, each with four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs)
 under a top level (jtf_top) with an AHB-Lite slave for the tables, a 160-bit
-pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
+pass-through bus and a TAP that runs March C- on all 16 SRAMs.
 
 Release 1.0 was built and signed off at NBINS = 32 track-phi bins per
 sector. The design now defaults to NBINS = 24, the lowest accepted value,
