@@ -107,9 +107,12 @@ A crossing is three slots. In each slot a lane carries at most one segment.
 seg_frame must be high every third core_clk cycle while the block is in use,
 including during BIST, since the segments are stopped and restarted at
 crossing boundaries. The inputs are sampled at every core_clk edge. A
-crossing's map leaves its sector during the next crossing's slots, so after a
-pause in seg_frame the last crossing before it comes out only when frames
-resume. The latency of 17 cycles holds while frames run without a pause.
+crossing's map leaves its sector during the next crossing's slots, and its
+cand_frame comes 14 core_clk cycles after the edge that samples the next
+slot 0. After a pause in seg_frame the last crossing before it therefore
+comes out 14 cycles after the first seg_frame of the resume, three cycles
+before that crossing's own. The latency of 17 cycles holds while frames run
+without a pause.
 
 The segment input register gates every seg_valid with a run gate that is
 loaded only in slot 0. The gate takes CONTROL.run (synchronized to core_clk)
