@@ -9,10 +9,10 @@ supply, which it takes at five TopMetal2 taps per rail. Its ports and
 registers are specified in the chapter Interface, and its function, clocking
 and floorplan in the chapter Specification.
 
-The hand-off is built at the default NBINS of 32 track-phi bins per sector.
-The RTL accepts 24 to 40 through the define JTF_NBINS, which changes the
-map beat width, the outlines and every figure below, and no other setting
-has been laid out.
+Every figure in this chapter is release 1.0's, whose hand-off was built at
+NBINS = 32 track-phi bins per sector. Another setting of the define
+JTF_NBINS (chapter Interface) changes the map beat width, the outlines and
+these figures.
 
 Every figure below names one of these runs:
 
@@ -380,9 +380,8 @@ by the scan shift simulation.
      - tck
      - 63 (64 flops, the tdo flop on the falling edge)
 
-436 shift cycles (17.4 us at 40 ns) load every chain. The TAP follows IEEE
-1149.1 with a 4-bit instruction register, and every code not listed selects
-BYPASS.
+436 shift cycles (17.4 us at 40 ns) load every chain. The TAP has a 4-bit
+instruction register, and every code not listed selects BYPASS.
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,9 @@ Interface
 This chapter gives what is seen at every port and register of jtf_top and
 jtf_sector. It is written so that a testbench can be built from it alone.
 Times are counted in rising edges of the clock named. NBINS is the number of
-track-phi bins per sector, 32 unless a build sets another value from 24 to
+track-phi bins per sector, 24 unless a build sets another value from 24 to
 40 through the define JTF_NBINS, and MAPW is the width of one map beat,
-ceil(4 NBINS / 3), which is 43 at 32 bins (32 at 24, 54 at 40).
+ceil(4 NBINS / 3), which is 32 at 24 bins (43 at 32, 54 at 40).
 
 Clocks and resets
 -----------------
@@ -79,8 +79,9 @@ set back to four superlayers and must be written again before processing goes
 on. The core minimum of 16 cycles (133 ns) covers that detection and the
 withdrawal of a pending request (60 ns), so the core never sees a request that
 the fabric has already ended. The fabric minimum of 8 cycles covers the
-synchronizers on both sides of the request and acknowledge. The TAP minimum
-is that of IEEE 1149.1 with margin.
+synchronizers on both sides of the request and acknowledge. trst_n clears
+the TAP and the BIST request without a clock edge, and its minimum is
+margin.
 
 Segment input
 -------------
@@ -106,9 +107,12 @@ A crossing is three slots. In each slot a lane carries at most one segment.
 seg_frame must be high every third core_clk cycle while the block is in use,
 including during BIST, since the segments are stopped and restarted at
 crossing boundaries. The inputs are sampled at every core_clk edge. A
-crossing's map leaves its sector during the next crossing's slots, so after a
-pause in seg_frame the last crossing before it comes out only when frames
-resume. The latency of 17 cycles holds while frames run without a pause.
+crossing's map leaves its sector during the next crossing's slots, and its
+cand_frame comes 14 core_clk cycles after the edge that samples the next
+slot 0. After a pause in seg_frame the last crossing before it therefore
+comes out 14 cycles after the first seg_frame of the resume, three cycles
+before that crossing's own. The latency of 17 cycles holds while frames run
+without a pause.
 
 The segment input register gates every seg_valid with a run gate that is
 loaded only in slot 0. The gate takes CONTROL.run (synchronized to core_clk)
@@ -270,7 +274,7 @@ only waits.
    * - 0x00004
      - CONTROL
      - RW
-     - Bit 0 run. Reset 0. Cleared by fab_rst_n and when the core is seen in reset.
+     - Bit 0 run. Reset 0. Held at 0 while STATUS.core_reset is 1, so a write of 1 then has no effect.
    * - 0x00008
      - STATUS
      - RO, W1C
@@ -284,9 +288,10 @@ only waits.
      - WO
      - Table window. Writes go over the link; reads get ERROR.
 
-Any other offset in 0x00000 to 0x0FFFC gets ERROR. Every access with ahb_hsize
-other than 2, or with ahb_haddr[1:0] not zero, gets ERROR. A write that gets
-ERROR changes nothing.
+Any other offset in 0x00000 to 0x0FFFC gets ERROR. Every access with
+ahb_hsize other than 2, or with ahb_haddr[1:0] not zero, gets ERROR. A write
+that gets ERROR changes nothing. Bits not listed read 0, and writes to them
+are ignored.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -322,9 +327,11 @@ ERROR changes nothing.
 Writing 1 to a sticky bit clears it. The other bits ignore writes. A sticky bit
 that is set in the same cycle as it is cleared stays set.
 
-THRESHOLD reads the thresholds that the core holds, through a synchronizer.
-After core reset they read 0xF. A read issued at least four fab_clk cycles
-after a THRESHOLD write's response shows the written value.
+THRESHOLD reads the value last sent to the sectors, through a synchronizer.
+A sector whose load port holds a table write applies the value once that
+write has gone. After core reset THRESHOLD reads 0xF. A read issued at
+least four fab_clk cycles after a THRESHOLD write's response shows the
+written value.
 
 Table window
 ~~~~~~~~~~~~
@@ -356,6 +363,8 @@ Responses
      - Two-cycle ERROR, with no wait state before it. Refused when the core
        is in reset, when BIST is running, or when the link receiver still
        holds an earlier write (link_full). STATUS bit 8, 9 or 10 is set.
+       When more than one reason holds, only the bit of the first of core
+       reset, BIST and full is set.
    * - decode, direction or size error
      - Two-cycle ERROR, and STATUS bit 11 is set.
 
@@ -380,20 +389,24 @@ Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A table write and a segment read on one SRAM: the read has the slot. The
-  write waits in the sector's load port for a slot in which that SRAM has no
-  valid segment. With run high and every slot of that superlayer filled, it
-  waits until a slot is free, and later link writes get ERROR (link_full)
-  meanwhile.
+  write waits in the sector's load port and takes the first cycle in which
+  that SRAM has no valid segment. It needs no seg_frame. With run high and
+  every slot of that superlayer filled, it waits until a slot is free, and
+  later link writes get ERROR (link_full) meanwhile.
 - Whether a segment read in the crossing that follows a table write sees the
   new word depends on the slot the write took, so the order is free there.
   Every crossing whose slot 0 comes after the write's AHB response plus 12
   core_clk cycles with a free slot sees it.
-- A threshold write takes effect at a crossing boundary: every crossing is
-  matched with one threshold. Which of the crossings in flight is the first
-  to use the new value is free.
+- A threshold write takes effect at a crossing boundary, and every crossing
+  is matched with one threshold. Which of the crossings in flight is the
+  first to use the new value is free. Each sector switches at a crossing
+  boundary of its own, so while one sector's load port is busy the sectors
+  can switch in different crossings. In a sector whose load port holds no
+  table write, every crossing whose slot 0 comes 12 core_clk cycles or more
+  after the write's response uses the new value.
 - A write during BIST gets ERROR and is dropped. A write that got OKAY just
-  before the fabric side saw BIST start waits in its sector's load port and is
-  applied after the run.
+  before the fabric side saw BIST start waits in the link receiver, with
+  STATUS.link_full set through the run, and is applied after the run.
 - Back-to-back AHB writes are served in order, each with its own wait states.
 - CONTROL.run changing in the middle of a crossing takes effect at the next
   slot 0.
@@ -433,7 +446,7 @@ An offer is taken at an edge where load_valid and load_ready are both high.
 Once load_valid is high it stays high, with every payload port stable, until
 it is taken. load_ready is high while the sector's load register is empty and
 does not depend on load_valid in the same cycle. A table write goes to its
-SRAM in the first slot in which that SRAM has no valid segment read, and the
+SRAM in the first cycle in which that SRAM has no valid segment read, and the
 register is empty again from the next edge. A threshold write is applied one
 edge after it is taken.
 
@@ -540,7 +553,11 @@ cycle after each change of bist_en, as the SRAM datasheet requires.
 BIST and the TAP
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP controller, instruction register (4 bits), BYPASS and IDCODE follow
+IEEE 1149.1. There is no boundary register, so EXTEST, SAMPLE and PRELOAD
+are not provided, and their codes select BYPASS. The controller stays in
+Test-Logic-Reset on the first two tck edges after trst_n rises, whatever tms
+is, so a tester holds tms high on them.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -570,8 +587,8 @@ changes on the falling edge of tck and is low outside Shift-IR and Shift-DR.
 Setting the request starts one March C- run on all 16 SRAMs at once: up w0;
 up r0, w1; up r1, w0; down r0, w1; down r1, w0; up r0. That is 5,120
 operations, one per core_clk cycle. Before it the controller holds the
-segments at the next crossing boundary and waits until no table write is
-pending; after it, done is set and the segments are released at the next
+segments at the next crossing boundary and waits until the sectors' load
+ports are empty. After it, done is set and the segments are released at the next
 crossing boundary. A BIST run overwrites the tables. Clearing the request
 aborts a run, returns the SRAMs to their functional ports and clears done.
 Test-Logic-Reset clears the request, whether it is reached through trst_n or

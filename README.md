@@ -8,7 +8,7 @@ superlayers and sends up to eight track candidates, sorted by curvature class,
 17 cycles after the crossing. The core is built in IHP SG13G2 as four sector
 partitions (jtf_sector, each with four RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs)
 under a top level (jtf_top) with an AHB-Lite slave for the tables, a 160-bit
-pass-through bus and an IEEE 1149.1 TAP that runs March C- on all 16 SRAMs.
+pass-through bus and a TAP that runs March C- on all 16 SRAMs.
 
 Release 1.0 was built and signed off at NBINS = 32 track-phi bins per
 sector. The design now defaults to NBINS = 24, the lowest accepted value,
@@ -286,7 +286,7 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants) at the default NBINS and at 24, the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
+| `make ci` | function checks with coverage at both levels (lock, design, bench, coverage, mutants) at the default NBINS (24) and at 32, the sector flow through global route with the floorplan check and its failing cases, and early sign-off at both levels |
 | `make nbins-designs NBINS=N`, `make function-nbins NBINS=N` | design descriptions with the define for NBINS = N under build/nbins/nN, and the function checks of both levels on them |
 | `make sector-synth NBINS=N`, `make top-synth NBINS=N` | any flow target at another NBINS, in build folders of its own (build/jtf_sector_nN, build/jtf_top_nN) |
 | `make sector-place`, `sector-groute`, `sector-cts`, `sector-route`, `sector-eco`, `sector-finish`, `sector-gds` | sector stages, each saving a database under build/jtf_sector |
