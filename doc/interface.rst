@@ -52,10 +52,12 @@ domain's reset directly.
    * - core_rst_n
      - 16 core_clk cycles
      - segment and run gating, sector pipelines, road array, maps, cluster
-       finder, candidates (zero), link receiver and its full flag, load
-       distributor, sector load ports, thresholds (set to four superlayers),
-       BIST controller and collars
-     - SRAM contents, pass-through, fabric domain registers but CONTROL.run
+       finder, candidates (zero), link handshake, thresholds (set to four
+       superlayers), BIST controller; from the 14th edge the link receiver's
+       full flag, the load distributor, the sector load ports and the BIST
+       fail bits
+     - SRAM contents and every table write answered OKAY, pass-through,
+       fabric domain registers but CONTROL.run
    * - fab_rst_n
      - 8 fab_clk cycles
      - AHB slave state, CONTROL.run, request, sticky STATUS bits
@@ -73,6 +75,15 @@ clear. An asynchronous clear there could change the SRAM pins inside the
 macro's setup and hold window and corrupt the tables, which a core reset must
 keep.
 
+A core reset keeps the table writes that have been answered OKAY. The
+segment registers are clear from the third core_clk edge after core_rst_n
+falls, so every SRAM is free, and up to the 14th edge the link receiver, the
+load distributor and the load ports go on passing held writes to their
+SRAMs. A held threshold write is dropped, since the thresholds return to four
+superlayers. From the 14th edge until the release, a late copy of the retimed
+reset clears these registers and the BIST fail bits, so after a reset of the
+minimum length the link receiver is empty and its credit is back.
+
 A core reset alone stops the trigger. The fabric side sees the core in reset
 within three fab_clk cycles and clears CONTROL.run, because the thresholds are
 set back to four superlayers and must be written again before processing goes
@@ -80,8 +91,8 @@ on. The core minimum of 16 cycles (133 ns) covers that detection and the
 withdrawal of a pending request (60 ns), so the core never sees a request that
 the fabric has already ended. The fabric minimum of 8 cycles covers the
 synchronizers on both sides of the request and acknowledge. trst_n clears
-the TAP and the BIST request without a clock edge, and its minimum is
-margin.
+the TAP and the BIST request asynchronously, so its minimum of 4 tck cycles
+is margin.
 
 Segment input
 -------------
@@ -255,10 +266,17 @@ a read's data phase.
 
 While the slave is in reset, and until its synchronized reset is released two
 fab_clk edges after fab_rst_n rises, ahb_hreadyout is low and ahb_hresp is
-OKAY. No address phase can be taken then, because the registers behind it
-could not capture it. This differs from the usual AHB practice of holding
-HREADYOUT high during reset: a master released from reset before the slave
-only waits.
+OKAY. This differs from the usual AHB practice of holding HREADYOUT high
+during reset: a master released from reset before the slave only waits.
+
+The bus can still hand the slave an address phase in that time, when
+ahb_hready comes from another slave whose data phase ends there. Such a
+transfer is not carried out. Its data phase has one more wait state after
+the release and then a two-cycle ERROR, a read returns zero, and no STATUS
+bit is set. The flop that records the transfer has no reset. Where
+ahb_hready is this slave's own ahb_hreadyout, no address phase can reach it
+in reset, but the flop powers up unknown, and the first release can then
+give one such ERROR with no transfer pending, which the master ignores.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -383,7 +401,8 @@ place. If the core has already seen the request, it takes that payload whole.
 The link receiver holds one write (one credit). It is full from the edge that
 takes the payload until its sector takes the write. The fabric side sees the
 full flag through a synchronizer and sends no write while it is set. A core
-reset empties the receiver.
+reset passes a held write on and then empties the receiver (section Clocks
+and resets).
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,8 +463,9 @@ Sector load port
 
 An offer is taken at an edge where load_valid and load_ready are both high.
 Once load_valid is high it stays high, with every payload port stable, until
-it is taken. load_ready is high while the sector's load register is empty and
-does not depend on load_valid in the same cycle. A table write goes to its
+it is taken. load_ready is high while the sector's load register is empty,
+also in the first 14 edges of a core reset, and does not depend on
+load_valid in the same cycle. A table write goes to its
 SRAM in the first cycle in which that SRAM has no valid segment read, and the
 register is empty again from the next edge. A threshold write is applied one
 edge after it is taken.
@@ -542,8 +562,9 @@ the BIST ports once and drives the SRAM BIST pins from those registers, so an
 operation that the sector samples at edge t is performed by the SRAMs at edge
 t + 1. A check sampled with a read at edge t compares the word read against
 bist_expect and sets the superlayer's fail bit at edge t + 3 if any bit
-differs. The fail bits are cleared by core reset and at the edge where bist_en
-is first seen high, and hold otherwise.
+differs. The fail bits are cleared at the edge where bist_en is first seen
+high and by a core reset from its 14th edge on, after bist_done has fallen,
+and hold otherwise.
 
 The SRAMs' functional enables are held low by the sector while bist_en or its
 registered copy is high, and the BIST enables while bist_en or its registered
@@ -581,7 +602,10 @@ is, so a tester holds tms high on them.
 Every other code selects BYPASS. Capture-IR loads 0b0101. MBIST_CTRL captures
 the present request and sets it at Update-DR. MBIST_STATUS captures done in
 bit 0, running in bit 1 and the fail bits in bits 17 to 2 (bit 2 + 4 s + l for
-superlayer l of sector s), with the fail bits shown only while done is set. tdo
+superlayer l of sector s). The fail bits pass through two tck flops in step
+with the synchronizer of done and are shown only while the synchronized done
+is set, so a capture never shows done with bits other than the finished
+run's. tdo
 changes on the falling edge of tck and is low outside Shift-IR and Shift-DR.
 
 Setting the request starts one March C- run on all 16 SRAMs at once: up w0;

@@ -248,9 +248,9 @@ the synchronized request and is never reset, so a request that the core
 still sees after a fabric reset keeps its data. The slave holds HREADYOUT low
 while the handshake is in flight, which is bounded because the core side
 acknowledges when the link receiver takes the payload. The link receiver
-holds one write (one credit). Its full flag is a level, cleared by the core
-reset and synchronized to fab_clk, so a core reset alone always returns the
-credit. The fabric side also synchronizes a core ready level. When it sees
+holds one write (one credit). Its full flag is a level synchronized to
+fab_clk. A core reset first lets the held write go on to its sector and then
+clears the flag, so a core reset alone always returns the credit. The fabric side also synchronizes a core ready level. When it sees
 the core in reset it ends a pending link write with ERROR, withdraws the
 request and clears CONTROL.run. CONTROL.run reaches the core on its own
 synchronizer, so a waiting load never blocks it.
@@ -387,23 +387,32 @@ synchronized core reset. The minimum low times, and what each reset clears
 and keeps, are given in Interface, section Clocks and resets.
 
 The registers in the fan-in cone of any SRAM pin are cleared synchronously.
-Each level retimes its synchronized core reset through two core_clk flops
-without reset (jtf_reset_retime). The second flop gives srst_n, which clears
-the cone's registers, and the first gives early_n, one edge earlier. A_MEN
-and A_BIST_MEN are gated with early_n, so they are low before the address and
-data registers clear.
+Each level retimes its synchronized core reset through a chain of 14 core_clk
+flops without reset (jtf_reset_retime). The second flop gives srst_n, which
+clears the cone's registers, and the first gives early_n, one edge earlier.
+A_BIST_MEN and the read enables on A_MEN are gated with early_n, so they are
+low before the address and data registers clear. The last flop gives late_n,
+low from the 14th edge of a reset until srst_n rises, which clears the
+registers that hold writes already answered OKAY and the BIST fail bits. Up
+to then a held table write still goes to its SRAM through the functional
+port, whose segment reads are gated and whose segment registers are clear,
+so a core reset never drops an acknowledged table write. The fail bits clear
+well after bist_done, so the TAP never sees done with cleared bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 15 45 40
 
    * - Level
      - Registers cleared by srst_n
+     - Registers cleared by late_n
    * - jtf_top
-     - segment input register and run gate, link receiver core side, load
-       distributor, BIST controller
+     - segment input register and run gate, link handshake, threshold
+       read-back, BIST controller
+     - link receiver full flag, load distributor offers
    * - jtf_sector
-     - input registers, address select, load port, BIST input registers
+     - input registers, address select, BIST input registers
+     - load port, BIST fail bits
 
 Every other register uses the asynchronous reset. An asynchronous clear
 changes its register at a time set by the reset pin, not by core_clk, and on
@@ -420,8 +429,10 @@ core ready level, ends any pending link write with ERROR and clears
 CONTROL.run, because the thresholds return to four superlayers and must be
 written again. A fabric reset alone leaves the core running until the next
 crossing boundary after CONTROL.run falls. While the AHB slave is in reset,
-and until its synchronized reset is released, HREADYOUT is low, so no
-transfer is taken by registers that cannot yet capture it.
+and until its synchronized reset is released, HREADYOUT is low. A transfer
+that the bus hands over then is recorded by a flop without reset and ends
+with ERROR after the release, since the registers that would carry it out
+were in reset (Interface, section AHB-Lite slave).
 
 Test
 ----
