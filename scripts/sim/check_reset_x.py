@@ -39,8 +39,11 @@ def testbench(module):
             return name
         if name in clocks or name in resets or name in ("seg_frame", "tms"):
             return name
+        # HREADY is high in reset, as an interconnect's default slave drives it, and then this slave's own
+        # HREADYOUT. Tied to HREADYOUT from the start, the no-reset flop that records a transfer handed over
+        # in reset would never be resolved in four-state simulation (Interface, section AHB-Lite slave).
         if name == "ahb_hready":
-            return "ahb_hreadyout"
+            return "released_fab ? ahb_hreadyout : 1'b1"
         return f"{width}'d0"
 
     ports = sim_common.instance_ports(module, connect)

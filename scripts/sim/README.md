@@ -14,7 +14,7 @@ in tests/cases/.
 |---|---|---|
 | scan shift | `make check-scan-shift` | traces every chain from scan_out back to scan_in through buffers, inverters, lockup latches and the sectors' chains, and requires every flop and latch on exactly one chain, scan_en on every chain flop, no clock change without a lockup latch, at most 500 flops a chain and top chain 8s+c through chain c of u_sector s; then shifts random bits through all chains at once with scan_en and test_mode high and compares each scan_out with its scan_in exactly the traced number of cycles earlier |
 | BIST | `make check-bist-gate` | releases the resets, reads MBIST_STATUS, sets the request through MBIST_CTRL and polls MBIST_STATUS until done; passes with done alone and 5,120 operations counted at the BIST port of one SRAM |
-| reset | `make check-reset-x` | starts from an unknown state, holds each reset for its minimum length and runs 200 core cycles after; no control output (cand_frame and the valid bits, ahb_hreadyout, ahb_hresp and tdo at the top; load_ready, map_frame and bist_fail in the sector) may be unknown from its domain's release on |
+| reset | `make check-reset-x` | starts from an unknown state, holds each reset for its minimum length and runs 200 core cycles after; no control output (cand_frame and the valid bits, ahb_hreadyout, ahb_hresp and tdo at the top; load_ready, map_frame and bist_fail in the sector) may be unknown from its domain's release on; ahb_hready is high until fab_rst_n rises, as an interconnect's default slave drives it, and then follows ahb_hreadyout |
 
 The netlists are SIM_SECTOR_NETLIST and SIM_TOP_NETLIST, by default the final
 netlists of both levels. The top's final netlist instantiates the sectors, so
@@ -91,4 +91,4 @@ session, and both bad inputs failed as they must.
 | scan shift | tests/cases/sim_scan_unchained_flop.v, a flop that no chain reaches | fails: h0 is on no chain |
 | scan shift | tests/cases/sim_scan_held_reset.v, a chain flop with its reset tied low | fails: chain 1 reads 0 where the pattern has 1 |
 | BIST | tests/cases/sim_bist_stuck_sram.v, bit 37 of word 165 stuck at 1 in the SRAM of superlayer 1 of u_sector2 | fails with fail bit 11 (sector 2, superlayer 1) alone set beside done |
-| reset | tests/cases/sim_reset_x_no_reset.edit, the fail flop of the superlayer 0 BIST collar with its reset pin tied high | fails: bist_fail[0] unknown after reset |
+| reset | tests/cases/sim_reset_x_no_reset.edit, the last flop of the sector's reset retime with its D pin tied high, so that the late clear never acts | fails: bist_fail[0] unknown after reset |
