@@ -310,7 +310,7 @@ the word registers. Skew inside a clock group is limited to 150 ps. At the top, 
 enters in the west strip and its trunk runs down the vertical channel to the
 four sectors' clock pins, which face the channel.
 
-The sector's rst_n drives 2,224 pins, the RESET_B of 2,223 flops and the D
+The sector's rst_n drives 2,220 pins, the RESET_B of 2,219 flops and the D
 of the reset retime's first flop. It gets a buffer tree of its own at
 placement rather than the repair's, with eight loads to a buffer as the
 constraints' fanout limit asks. Sinks are grouped by location within each
@@ -1053,15 +1053,15 @@ Flop counts
      - 24
    * - reset retime
      - 
-     - 2
-     - 2
+     - 14
+     - 14
    * - total
      - 
-     - 2,355
-     - 2,942
+     - 2,367
+     - 2,954
 
-The flow's synthesis counts one flop more at each setting (2,356 and
-2,943). At 24 the sector's eight chains hold 295 flops each, at most. Eight
+The flow's synthesis counts one flop more at each setting (2,368 and
+2,955). At 24 the sector's eight chains hold 296 flops each, at most. Eight
 chains of 500 hold 4,000 flops, which covers NBINS = 40 (about 3,500 flops).
 
 The top's own flops are 2,366 at 24 and 2,758 at 32 in the flow's
