@@ -7,7 +7,7 @@ TOP_SDC := constraints/jtf_top.sdc
 # The top runs at a fixed thread count, so that its results repeat: four
 # threads up to the global route, twelve from the detailed route on, where
 # the router takes most of the time.
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_ROUTE_THREADS := 12
 
 # The file list follows the design description once it exists.
