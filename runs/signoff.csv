@@ -8,10 +8,10 @@ jtf_sector,core_area_um2,1.91252e+06
 jtf_sector,die_area_um2,1.93633e+06
 jtf_sector,excepted_endpoints,0
 jtf_sector,exceptions,3
-jtf_sector,hold_slack_ns,0.043857
+jtf_sector,hold_slack_ns,0.052016
 jtf_sector,period_ns,8.3166
-jtf_sector,power_mw,25.0034
-jtf_sector,setup_slack_ns,0.341136
+jtf_sector,power_mw,27.2007
+jtf_sector,setup_slack_ns,0.895274
 jtf_sector,synth_cells,20954
 jtf_sector,timed_endpoints,23547
 jtf_sector,wire_length_um,1.87296e+06
