@@ -489,8 +489,8 @@ Floorplan
 Sector
 ~~~~~~
 
-At NBINS = 24 the sector core is 1,382.40 x 1,383.48 um and the die
-1,392.00 x 1,391.04 um (1,936,328 um2), for 46% utilization with the SRAMs
+At NBINS = 24 the sector core is 1,383.84 x 1,383.48 um and the die
+1,393.44 x 1,391.04 um (1,938,331 um2), for 46% utilization with the SRAMs
 counted. The outline is set from the synthesized cell area (section Sizes
 and margins). Release 1.0's sector at 32 was 1,440.0 x 1,449.8 um.
 
@@ -547,7 +547,7 @@ Sectors 3 and 0, and sectors 1 and 2, trade halo straight across the
 horizontal channel. Sectors 0 and 1, and sectors 2 and 3, trade it across the
 north and south ends of the vertical channel.
 
-At NBINS = 24 the die is 3,153.60 x 3,281.46 um (10.35 mm2), with a west
+At NBINS = 24 the die is 3,156.48 x 3,281.46 um (10.36 mm2), with a west
 strip of 149.76 um, an east strip of 159.84 um, a south strip of 299.88 um
 and a north strip of 139.86 um on the routing grid (section Top outline;
 run record Top floorplan at NBINS 24). Release 1.0's die at 32 was
@@ -753,29 +753,29 @@ twin and taken out synthesis buffers.
      - Count
      - um2
    * - standard cells, with scan flops
-     - 19,015
-     - 279,047
+     - 19,019
+     - 280,038
    * - of which flops
-     - 2,356
+     - 2,368
      - 
    * - SRAMs
      - 4
      - 600,410
    * - total
      - 
-     - 879,457
+     - 880,448
 
-At 46% the core needs 879,457 / 0.46 = 1,911,863 um2, a square of 1,382.7
-um. On the grid of 0.48 um sites and 3.78 um rows this gives 2,880 sites
-by 366 rows, a core of 1,382.40 x 1,383.48 um (1,912,523 um2) at 45.98%.
+At 46% the core needs 880,448 / 0.46 = 1,914,017 um2, a square of 1,383.5
+um. On the grid of 0.48 um sites and 3.78 um rows this gives 2,883 sites
+by 366 rows, a core of 1,383.84 x 1,383.48 um (1,914,515 um2) at 45.99%.
 The die adds 4.80 um at the west and east and 3.78 um at the south and north
-for the ring-free edge: 1,392.00 x 1,391.04 um, 1,936,328 um2. Clock tree,
+for the ring-free edge: 1,393.44 x 1,391.04 um, 1,938,331 um2. Clock tree,
 hold buffers and repair add 15 to 20% of the cell area later (an estimate),
 which the starting utilization leaves room for.
 
 The SRAM column is 4 x 191.34 + 2 x 160 = 1,085.4 um tall and leaves
 298 um of the core's height for the bay north of SL0 and south of SL3. The
-road array east of the column is 1,382.40 - 784.48 - 10 = 588 um wide. Its
+road array east of the column is 1,383.84 - 784.48 - 10 = 589 um wide. Its
 tiles are 36.7 um wide (16 columns) and 51.2 um tall (27 bin rows), and each
 tile's 16 word wires use 11% of the 152 Metal2 and Metal4 tracks over its
 column.
@@ -825,16 +825,16 @@ floorplan at NBINS 24).
      - Die
    * - x
      - 149.76 west, 159.84 east
-     - 2 x 1,392.00
+     - 2 x 1,393.44
      - 60.00
-     - 3,153.60
+     - 3,156.48
    * - y
      - 299.88 south, 139.86 north
      - 2 x 1,391.04
      - 59.64
      - 3,281.46
 
-The south strip below the sectors is 3,153.60 x 299.88 um. It holds the
+The south strip below the sectors is 3,156.48 x 299.88 um. It holds the
 cluster finder, the map receive and the control units, the greater part of
 the top's cells. The cluster finder's region is 2,056.8 um wide, at 34.2%
 before repair and 42.1% after placement, and the control units' region at
