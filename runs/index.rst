@@ -539,3 +539,30 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - n/a
      - drc passes
      - SIGNOFF FAIL on electrical alone; 16 figures written to runs/signoff.csv
+   * - reset mends, bench before and after (reset-mends)
+     - 80f23fa
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - three new bench cases fail on d042d64 and pass on 80f23fa; both levels' function checks pass at 24 and 32
+   * - sector on the mended RTL (layout-24-mended)
+     - 80f23fa
+     - GDS, views, sign-off
+     - +0.895 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF PASS (30 checks) after --record; 1,393.44 x 1,391.04 um, skew 0.135 ns
+   * - top's first full pass at NBINS 24 (layout-24-mended)
+     - d5b8602
+     - GDS, views, sign-off
+     - +0.465 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF FAIL on crossings (two chains end on synchronizer first stages), electrical (one fanout of 9) and record; own checks pass
