@@ -13,96 +13,87 @@ pass-through bus and a TAP that runs March C- on all 16 SRAMs.
 Release 1.0 was built and signed off at NBINS = 32 track-phi bins per
 sector. The design now defaults to NBINS = 24, the lowest accepted value,
 which puts the chip nearest the requirements' cell estimate, and this
-derivative is being laid out with outlines of its own. The RTL is the same
-at every setting, read through one define.
+derivative has been laid out at both levels with outlines of its own. The
+RTL is the same at every setting, read through one define.
 
 ![Routed jtf_top](doc/images/jtf_top_routed.png)
 
-The picture is release 1.0's routed top level (3,267.84 x 3,394.86 um) of
-the closing build, signed off at commit 6bb0f92: the four sectors as grey abstracts, the
+The picture is the derivative's routed top level (3,156.48 x 3,281.46 um,
+flow inputs of commit d5b8602): the four sectors as grey abstracts, the
 top's Metal2 to Metal5 wiring in blue, green, red and violet in the strips
-and channels, and the five TopMetal2 supply taps of each rail (orange). It
-is drawn by `make readme-picture` from the build's 6_final.def.
+and channels, and the TopMetal2 supply taps (orange). It is drawn by `make
+readme-picture` from the build's 6_final.def.
 
 ## The derivative at NBINS 24
 
-The sector has had its first full pass, from synthesis to the merged GDS,
-its timing views and a full `signoff run`. The top has been floorplanned,
-placed and taken through its clock tree and global route on that sector's
-views (runs/top-24.rst, at 7df15ac). A later floorplan (c0a7850) keeps
-every row of the vertical channel, which takes the cells at the channel's
-foot from 94% to 10% of a window's area on placed sector views
-(runs/top-floorplan-24.rst). The top has not been routed in detail at 24,
-so neither the top's sign-off nor flat timing across the hierarchy has
-run, and the RTL is not frozen yet.
+Closed: the sector is signed off (SIGNOFF PASS, 30 checks) and the top has
+had its first full pass, from synthesis to the merged GDS and views, with
+every own check passing. Open: the top's `signoff run` fails on crossings
+(two scan chains end on a synchronizer's first stage), on one repeater
+with a fanout of 9 against 8, and on record (its figures are still release
+1.0's). Mending the chain ends needs the top's flow again (about 1 h 30
+min). The RTL is not frozen.
 
-- Sector: build jtf_sector at commit 69389da, eight threads, 60 min 40 s
-  from floorplan to views (runs/sector-24.rst, run B). Its die is
-  1,392.00 x 1,391.04 um (1,936,328 um2), sized from the synthesized cell
-  area at 46%, with 160 um SRAM channels where 130 um overflowed the global
-  route 306 times after repair.
-- `signoff run signoff/jtf_sector.toml` on that build: SIGNOFF FAIL with 28
-  checks passed. electrical failed on one SRAM output,
-  superlayer[2].u_table.u_sram/A_DOUT[32] at 72.36 fF against the macro's
-  64 fF. The ECO now buffers SRAM outputs near their load limit (2f5bdbf),
-  and on the sector rerun from its ECO (run C) `signoff run --only
-  electrical,slack` passes electrical, with setup +0.232 ns; the full
-  sign-off of run C has not run, and signoff/pending is empty. record
-  failed against release 1.0's figures; a `signoff run signoff/jtf_sector.toml --record` on the
-  same build (its verdict FAIL on electrical alone) renewed the sector's
-  rows of runs/signoff.csv for the derivative.
-- The sector's rst_n now has a designed tree of 322 buffers, and its views
-  agree with flat timing of the same wires within 9 ps on every port group
-  at slow, typ and fast (`make check-sector-view`, runs/sector-view-check.rst),
-  where release 1.0's views read rst_n 0.47 ns optimistic on this build.
-- The plan for 24 (the specification's floorplan, clocking, power and
-  sizes) was worked through once from the requirements alone, and its 14
-  faults are rows P1 to P14 of doc/design_review.rst. The halo input budget
-  went from 0.40 to 0.50 of the period for P1.
-- The sector's clock skew, 0.214 ns in the flow's figure at slow, is over
-  the 150 ps limit inside a clock group, and the top's layout targets,
-  spares and decap at 24 have not been measured.
-- At NBINS = 32 the flow's synthesis gives both levels' netlists byte for
-  byte as release 1.0's (sha256 be667f13... and 709f8417..., at commit
-  ac5ff2f), with release 1.0's floorplan settings kept in
-  flow/jtf_sector/settings_n32.tcl.
+The RTL carries three reset mends (commit 80f23fa, runs/reset-mends.rst):
+a transfer handed to the AHB slave while it is in reset now ends with
+ERROR after the release, table writes answered OKAY reach their SRAMs
+through a core reset, and MBIST_STATUS shows the fail bits only in step
+with done. Each has a bench case that fails on the RTL before the mend.
+
+All figures below come from the builds of this state
+(runs/layout-24-mended.rst): build/jtf_sector at flow inputs of 80f23fa
+and build/jtf_top at d5b8602, both at eight threads, with `signoff run`
+and the own checks at f1467c6. Function figures come from the function
+checks at ee489a8 (at 24) and `make function-nbins NBINS=32`.
 
 | target | limit | measured at NBINS 24 | run |
 |---|---|---|---|
-| sector die outline | at most 2,098,000 um2 | 1,392.00 x 1,391.04 um, 1,936,328 um2 | goals check of the sector's sign-off at 69389da |
-| top die outline | at most 11,094,000 um2 | 3,153.60 x 3,281.46 um (10.35 mm2) from the floorplan stage; no outline check run | runs/top-floorplan-24.rst |
-| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,954, top 12,118 | flow synthesis (runs/nbins-flow-synthesis.rst) |
-| sector utilization at the start | 46% | 45.98% | check-floorplan on run B |
-| sector placed WNS, slow | at least -0.416 ns (5% of the period) | -0.20 ns | run B (runs/sector-24.rst) |
-| top placed WNS, slow | at least -0.416 ns | -0.112 ns | build jtf_top at 7df15ac (runs/top-24.rst) |
-| top global route | 0 overflow | 0 before and after repair in the route stage; setup +0.205 ns, hold +0.104 ns fast | build jtf_top at 7df15ac |
-| top antenna diodes at global route | only where needed | 33 for 97 nets over the ratio (release 1.0: about 2,040 ahead of need) | build jtf_top at 7df15ac |
-| sector global route | 0 overflow | 0 before and after repair | run B |
-| sector slack, every mode and corner | at least 0 | setup +0.341 ns, hold +0.044 ns | sign-off at 69389da |
-| sector DRC, LVS, antennas | clean | pass, pass, pass | sign-off at 69389da |
-| sector static IR drop | at most 0.3% | VDD 0.064%, VSS 0.034% at 25.0 mW | sign-off at 69389da |
-| sector electrical | no pin over its limit | run B: one SRAM output over (72.36 fF against 64 fF); run C: none | sign-off at 69389da; `--only electrical,slack` on run C at 2f5bdbf |
-| sector views against flat timing | within 50 ps a port group | within 9 ps | check-sector-view at 037470a on run B |
-| sector scan chains | at most 500 flops | 8 of at most 295 | check-floorplan on run B |
-| sector spares | about 1.5%, every flop within 150 um of each kind | 483 (2.12% of the placed instances), 129.8 um | check-floorplan on run B |
-| sector decap | at least half the free sites | 80.7% | run B, finish stage |
-| sector clock skew | at most 150 ps | 0.214 ns (flow's figure, slow) | run B, finish stage; check-layout-targets not run |
+| cycles per crossing, latency | at most 3, at most 17 with no spread | 3.000, 17 (min 17, max 17) | bench in both sign-off runs |
+| bench on the RTL and the netlists | every run passes | top 12 of 12 (17 items), sector bench included; gatesim 24 of 24 at each level | sign-off runs |
+| mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; sector 30/30 and 20/20 with both benches, 29/30 and 17/20 by the chip bench alone; the one top survivor argued in tb/README.rst | function checks at ee489a8 |
+| coverage | 90% of lines and branches | top 99.7% and 99.2%, sector 100% and 100% | function checks at ee489a8 |
+| die outline | sector at most 2,098,000 um2, top at most 11,094,000 um2 | 1,393.44 x 1,391.04 um (1,938,331 um2) and 3,156.48 x 3,281.46 um (10,357,863 um2) | goals checks of both sign-off runs |
+| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,967, top 12,150 | sign-off runs |
+| placed standard cells | about 18,000 a sector, 12,000 at the top (estimates) | sector 24,782 (431 diodes), top 19,419 (76 diodes) | check-layout-targets |
+| sector utilization at the start | 46% | 45.99% | check-layout-targets |
+| sector slack, every mode and corner | at least 0 | setup +0.895 ns, hold +0.052 ns | sector sign-off |
+| top slack, every mode and corner | at least 0 | setup +0.465 ns, hold +0.055 ns | top sign-off |
+| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in func, shift and bist at both corners: setup +0.465 ns, hold +0.082 ns slow; skew to the sectors 0.199 to 0.210 ns | check-flat-timing |
+| skew inside a clock group | at most 150 ps | sector 0.135 ns (extracted, slow) | check-layout-targets |
+| DRC, LVS, antennas | clean, no waiver | pass at both levels; stricter deck on the top GDS: two gates at 200.76, none over 220 | sign-off runs; check-antenna-strict |
+| static IR drop | sector at most 0.3%, top at most 1.3% | sector 0.126% (27.2 mW), top 1.17% (147.5 mW) | sign-off runs |
+| global route | 0 overflow | 0 before and after repair at both levels | flow reports |
+| scan chains | at most 500 flops | sector 8 of at most 296; top 40 chains, 500 shift cycles | check-floorplan, check-scan-shift |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 483 (1.98%), 127.4 um; top 364 (1.88%), 134.0 um | check-layout-targets |
+| decap | at least half of the free sites | sector 77.7%, top 82.7% | check-layout-targets |
+| sign-off | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (30 checks); jtf_top SIGNOFF FAIL (crossings, electrical, record; 27 checks pass) | sign-off runs at f1467c6 |
 
-Open at NBINS 24, besides the top's layout and sign-off:
+Open at NBINS 24:
 
-- The sector's clock skew is over 150 ps in the flow's figure (0.214 ns
-  at slow). Its earliest sink is a load port register and its latest an
-  SL3 word register; the layout targets check has not run at 24.
-- The sector still puts a diode beside each of its 306 data inputs, ahead
-  of need. Its abstract LEF now carries each pin's antenna figures for the
-  top's own check, so these diodes can go once the top's antenna repair is
-  seen to cover the nets.
-- Flat timing reads each sector's SPEF under its instance, which may leave
-  out the wire from a sector pin to its port buffer (0.083 pF on core_clk,
-  at most 0.009 pF on the other ports of run B). Not yet measured.
-- A clean `make signoff` from an empty build folder has not run at 24. The
-  target now runs the sector's sign-off and own checks beside the top's
-  flow; its time is known for the sector only (runs/run-times.rst).
+- The top's sign-off misses above. The chain ends on synchronizer first
+  stages come from the scan stitch by placement; one of them is the new
+  fail-bit synchronizer of the TAP.
+- A clean `make signoff` from an empty build folder has not run at 24; its
+  parts took about 65 min (sector flow), 1 h 32 min (top flow, beside the
+  sector's 40 min sign-off) and 28 min (top sign-off) with the checks
+  beside it (runs/layout-24-mended.rst).
+- The AHB slave's record of a transfer handed over in reset is a flop
+  without reset; where ahb_hready is the slave's own ahb_hreadyout it powers
+  up unknown, so the four-state reset check drives ahb_hready high until
+  fab_rst_n rises (scripts/sim/README.md). No bench can make a BIST fail
+  bit at jtf_top's ports, so the TAP's half of the MBIST_STATUS mend is
+  tested by no bench (runs/reset-mends.rst).
+- The sector still puts a diode beside each of its data inputs, ahead of
+  need.
+- The top's ECO keeps release 1.0's 1.1 ns reset margin; with views that
+  agree with flat timing within 9 ps it may be reduced, which has not been
+  tried.
+- At NBINS = 32 the flow's synthesis no longer gives release 1.0's
+  netlists, since the RTL now carries the reset mends.
+
+No ECO or metal-change script of an earlier layout stands outside the
+flow: the ECO stages of both levels (flow/jtf_sector/eco.tcl,
+flow/jtf_top/eco*.tcl) run in every build.
 
 ## Release 1.0
 
