@@ -66,6 +66,8 @@ module jtf_ahb_slave (
   logic [3:0]  threshold_sync;
 
   logic        address_phase;
+  logic        data_owned;
+  logic        owned_next;
   logic        reset_taken;
   logic        table_access;
   logic        register_known;
@@ -278,12 +280,15 @@ module jtf_ahb_slave (
 
   assign ahb_hrdata = read_active ? read_value : 32'd0;
 
-  // transfer met in reset
-  // The bus still hands this slave an address phase in reset when another slave's data phase ends there,
-  // and the data phase is then this slave's. This flop has no reset and runs through the reset, so that
-  // such a transfer ends with ERROR after the release instead of an OKAY for work never done.
+  // data phase owner and transfer met in reset
+  // Neither flop has a reset, because both must survive the fabric reset. data_owned follows the bus and is
+  // set while this slave owns a data phase. reset_taken holds, through the reset, a data phase that the reset
+  // cut or that the bus handed over during it, so that the transfer ends with ERROR after the release.
+  assign owned_next = (ahb_hsel & ahb_hready & ahb_htrans[1]) | (data_owned & !ahb_hready);
+
   always_ff @(posedge fab_clk) begin
-    reset_taken <= !fab_rst_n & ((ahb_hsel & ahb_hready & ahb_htrans[1]) | (reset_taken & !ahb_hready));
+    data_owned <= owned_next;
+    reset_taken <= !fab_rst_n & owned_next;
   end
 
   // ready is held low until the synchronized reset is released
