@@ -137,7 +137,12 @@ reason = "the fail bits go through two tck flops, the same as BIST done, and the
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "receive[*].u_map_receive.map", "u_cluster_finder.map_q", "u_sector*.scan_out",
-  "u_segment_input.seg_phi_q", "u_control.u_ahb_slave.link_data"]
+from = ["scan_in", "u_sector*.scan_out"]
 to = ["u_sector*.scan_in", "scan_out"]
-reason = "scan paths: chain ports and the flops at the chain ends; they move data only in shift mode, where each chain has one clock"
+reason = "scan paths through the sectors: chain ports; they move data only in shift mode, where each chain has one clock"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan paths: the last flop of each of the top's own chains drives only its scan_out port, through a buffer, and which flop ends a chain follows placement; the ports move data only in shift mode, where each chain has one clock"

@@ -19,6 +19,8 @@ proc load_design {input} {
     link_design jtf_top
   }
   read_sdc $::env(SDC_FILE)
+  # The kit's Liberty limits fanout to 8, which repair honours only when it is set.
+  set_max_fanout 8 [current_design]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_corner_rc
 }

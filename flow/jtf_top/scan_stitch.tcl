@@ -10,7 +10,7 @@ set first_top_chain 32
 set top_chain_count 8
 set scan_chain_limit 500
 set band 40.0
-set synchronizer_first_stage {\.stage1(\[|\$|$)}
+set synchronizer_first_stage {\.stage1(\\?\[|\$|$)}
 # The top's constraints time each chain's ports against its chain's clock
 # in shift, and name these chains so.
 set constrained_chain_clocks {32 core_clk 33 core_clk 34 core_clk 35 core_clk 36 core_clk 37 core_clk 38 fab_clk 39 tck}

@@ -28,7 +28,7 @@ RESET_OF = {"core_rst_n": "core", "rst_n": "core", "fab_rst_n": "fab", "trst_n":
 AFTER = 200
 
 
-def testbench(module):
+def testbench(module, hready):
     controls = CONTROLS[module.name]
     clocks = [c for c in sim_common.CLOCKS if c in module.ports]
     resets = [r for r in RESET_OF if r in module.ports]
@@ -39,11 +39,10 @@ def testbench(module):
             return name
         if name in clocks or name in resets or name in ("seg_frame", "tms"):
             return name
-        # HREADY is high in reset, as an interconnect's default slave drives it, and then this slave's own
-        # HREADYOUT. Tied to HREADYOUT from the start, the no-reset flop that records a transfer handed over
-        # in reset would never be resolved in four-state simulation (Interface, section AHB-Lite slave).
+        # default: HREADY is high in reset, as an interconnect's default slave drives it, and then this slave's
+        # own HREADYOUT. own: a slave alone on its bus, with HREADY its own HREADYOUT from the start.
         if name == "ahb_hready":
-            return "released_fab ? ahb_hreadyout : 1'b1"
+            return "ahb_hreadyout" if hready == "own" else "released_fab ? ahb_hreadyout : 1'b1"
         return f"{width}'d0"
 
     ports = sim_common.instance_ports(module, connect)
@@ -160,12 +159,14 @@ def main():
     parser.add_argument("--edits", help="file of INSTANCE PIN VALUE lines applied to a copy of the first netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--hready", choices=["default", "own"], default="default",
+                        help="ahb_hready high until fab_rst_n rises, or ahb_hreadyout throughout")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     paths = [args.netlist] + [b.split("=", 1)[1] for b in args.block]
     sim_common.need_files(paths + sim_common.SRAM_MODELS + [sim_common.UDP])
-    print(f"reset x on {' '.join(paths)}")
+    print(f"reset x on {' '.join(paths)}, ahb_hready {args.hready}")
     if args.edits:
         edits = [line.split() for line in open(args.edits) if line.strip() and not line.startswith("#")]
         edited = os.path.join(args.out, "edited.v")
@@ -177,7 +178,7 @@ def main():
     sim_common.cell_models(models)
     bench = os.path.join(args.out, "reset_x_tb.sv")
     with open(bench, "w") as handle:
-        handle.write(testbench(module))
+        handle.write(testbench(module, args.hready))
     sources = [bench, models, sim_common.UDP] + sim_common.SRAM_MODELS + paths
     seconds = sim_common.iverilog("reset_x_tb", sources, args.out, os.path.join(args.out, "build.log"), args.timeout)
     print(f"iverilog {seconds:.0f} s")

@@ -54,10 +54,15 @@ check-reset-x-sector: $(SIM_SECTOR_NETLIST)
 	$(SIM)/check_reset_x.py $(SIM_SECTOR_NETLIST) --top jtf_sector --out $(SIM_B)/reset_x_sector \
 	  --timeout 1800 2>&1 | tee $(SIM_B)/reset_x_sector.log
 
+# both drives of ahb_hready run, and the target fails when either does
 check-reset-x-top: $(SIM_TOP_NETLIST) $(SIM_SECTOR_NETLIST)
 	@mkdir -p $(SIM_B)
-	$(SIM)/check_reset_x.py $(SIM_TOP_NETLIST) --top jtf_top $(SIM_BLOCK) --out $(SIM_B)/reset_x_top \
-	  --timeout 1800 2>&1 | tee $(SIM_B)/reset_x_top.log
+	status=0; \
+	  $(SIM)/check_reset_x.py $(SIM_TOP_NETLIST) --top jtf_top $(SIM_BLOCK) --out $(SIM_B)/reset_x_top \
+	    --timeout 1800 > $(SIM_B)/reset_x_top.log 2>&1 || status=1; \
+	  $(SIM)/check_reset_x.py $(SIM_TOP_NETLIST) --top jtf_top $(SIM_BLOCK) --hready own --out $(SIM_B)/reset_x_top_own \
+	    --timeout 1800 > $(SIM_B)/reset_x_top_own.log 2>&1 || status=1; \
+	  cat $(SIM_B)/reset_x_top.log $(SIM_B)/reset_x_top_own.log; exit $$status
 
 check-reset-x-cases: $(SIM_SECTOR_NETLIST)
 	$(call sim_expect_failure,$(SIM)/check_reset_x.py $(SIM_SECTOR_NETLIST) --top jtf_sector \
