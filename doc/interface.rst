@@ -273,10 +273,21 @@ The bus can still hand the slave an address phase in that time, when
 ahb_hready comes from another slave whose data phase ends there. Such a
 transfer is not carried out. Its data phase has one more wait state after
 the release and then a two-cycle ERROR, a read returns zero, and no STATUS
-bit is set. The flop that records the transfer has no reset. Where
-ahb_hready is this slave's own ahb_hreadyout, no address phase can reach it
-in reset, but the flop powers up unknown, and the first release can then
-give one such ERROR with no transfer pending, which the master ignores.
+bit is set. A transfer whose data phase the slave owns when fab_rst_n falls
+ends in the same way, at the same edges after the release, whichever cycle
+of its data phase the reset cuts. A link write cut after the core has seen
+its request may then have been applied once, as at a core reset.
+
+Two flops without reset carry this through the reset: one follows whether
+the slave owns the data phase, and one records such a data phase while the
+reset is asserted. Both clear at an edge where ahb_hready is high and no
+transfer is addressed to the slave. Where ahb_hready is this slave's own
+ahb_hreadyout, ahb_hready stays low through a power-up reset and both keep
+their power-up values, so the first release can give one two-cycle ERROR
+with no transfer pending. In four-state simulation ahb_hreadyout and
+ahb_hresp are then unknown after the release. Where an interconnect drives
+ahb_hready high during the reset, as its default slave does, the first
+release gives no such ERROR.
 
 .. list-table:: Register map
    :header-rows: 1

@@ -430,9 +430,10 @@ CONTROL.run, because the thresholds return to four superlayers and must be
 written again. A fabric reset alone leaves the core running until the next
 crossing boundary after CONTROL.run falls. While the AHB slave is in reset,
 and until its synchronized reset is released, HREADYOUT is low. A transfer
-that the bus hands over then is recorded by a flop without reset and ends
-with ERROR after the release, since the registers that would carry it out
-were in reset (Interface, section AHB-Lite slave).
+that the bus hands over then, or whose data phase the reset cuts, is
+recorded by flops without reset and ends with ERROR after the release, since
+the registers that would carry it out were in reset (Interface, section
+AHB-Lite slave).
 
 Test
 ----
