@@ -14,7 +14,7 @@ in tests/cases/.
 |---|---|---|
 | scan shift | `make check-scan-shift` | traces every chain from scan_out back to scan_in through buffers, inverters, lockup latches and the sectors' chains, and requires every flop and latch on exactly one chain, scan_en on every chain flop, no clock change without a lockup latch, at most 500 flops a chain and top chain 8s+c through chain c of u_sector s; then shifts random bits through all chains at once with scan_en and test_mode high and compares each scan_out with its scan_in exactly the traced number of cycles earlier |
 | BIST | `make check-bist-gate` | releases the resets, reads MBIST_STATUS, sets the request through MBIST_CTRL and polls MBIST_STATUS until done; passes with done alone and 5,120 operations counted at the BIST port of one SRAM |
-| reset | `make check-reset-x` | starts from an unknown state, holds each reset for its minimum length and runs 200 core cycles after; no control output (cand_frame and the valid bits, ahb_hreadyout, ahb_hresp and tdo at the top; load_ready, map_frame and bist_fail in the sector) may be unknown from its domain's release on; ahb_hready is high until fab_rst_n rises, as an interconnect's default slave drives it, and then follows ahb_hreadyout |
+| reset | `make check-reset-x` | starts from an unknown state, holds each reset for its minimum length and runs 200 core cycles after; no control output (cand_frame and the valid bits, ahb_hreadyout, ahb_hresp and tdo at the top; load_ready, map_frame and bist_fail in the sector) may be unknown from its domain's release on; the top runs twice, once with ahb_hready high until fab_rst_n rises, as an interconnect's default slave drives it, and then following ahb_hreadyout, and once with ahb_hready tied to ahb_hreadyout (`--hready own`, a slave alone on its bus); the target fails if either run does |
 
 The netlists are SIM_SECTOR_NETLIST and SIM_TOP_NETLIST, by default the final
 netlists of both levels. The top's final netlist instantiates the sectors, so
