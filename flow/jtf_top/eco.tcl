@@ -250,11 +250,114 @@ proc marker_nets {report} {
   close $channel
   return [dict keys $nets]
 }
+
+# A marker net's cell that stands under a TopMetal1 strap can have its pins
+# on both sides of a rail, where the strap's via stack fills Metal2 to
+# Metal5 for 10 um. In the second run of this stage a clock leaf buffer and
+# the tree buffer it drives stood so, and two reroute rounds kept a Metal2
+# short to VSS. Such cells move just past the strap's nearer edge, with the
+# decap beside the new place cleared and every other cell locked, and their
+# nets are routed again.
+set strap_gap [ord::microns_to_dbu 1.0]
+proc supply_straps {} {
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+proc move_off_straps {names} {
+  set block [ord::get_db_block]
+  set straps [supply_straps]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+  set moved {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || $inst in $moved} continue
+      set box [$inst getBBox]
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set left [expr {$x0 - $::strap_gap - ([$box xMax] - [$box xMin])}]
+        set right [expr {$x1 + $::strap_gap}]
+        if {abs([$box xMin] - $left) < abs($right - [$box xMin])} {
+          set x [expr {$origin + int(floor(double($left - $origin) / $site)) * $site}]
+        } else {
+          set x [expr {$origin + int(ceil(double($right - $origin) / $site)) * $site}]
+        }
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus PLACED
+        lappend moved $inst
+        break
+      }
+    }
+  }
+  return $moved
+}
+
 set reroute_rounds 0
 while {$router_ran && [drt::detailed_route_num_drvs] > 0 && $reroute_rounds < 2} {
   set ripped {}
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
   global_route -start_incremental
-  foreach name [marker_nets $last_route_report] {
+  set markers [marker_nets $last_route_report]
+  set moved [move_off_straps $markers]
+  if {[llength $moved]} {
+    set decap_removed 0
+    foreach decap [$block getInsts] {
+      if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} continue
+      set other [$decap getBBox]
+      foreach inst $moved {
+        set box [$inst getBBox]
+        if {[$other xMax] > [$box xMin] - [ord::microns_to_dbu 6.0] && [$other xMin] < [$box xMax] + [ord::microns_to_dbu 6.0] && \
+            [$other yMax] > [$box yMin] - $row_height && [$other yMin] < [$box yMax] + $row_height} {
+          odb::dbInst_destroy $decap
+          incr decap_removed
+          break
+        }
+      }
+    }
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || $inst in $moved} continue
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    check_placement -verbose
+    dict for {name status} $statuses {
+      [$block findInst $name] setPlacementStatus $status
+    }
+    set places {}
+    foreach inst $moved {
+      lappend places "[$inst getName] to [format %.2f [ord::dbu_to_microns [lindex [$inst getLocation] 0]]]"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $markers} {
+          lappend markers [$net getName]
+        }
+      }
+    }
+    puts $report "reroute round $reroute_rounds: cells moved off a strap [llength $moved] ([join $places {, }]), decap cleared $decap_removed"
+  }
+  foreach name $markers {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
@@ -262,13 +365,9 @@ while {$router_ran && [drt::detailed_route_num_drvs] > 0 && $reroute_rounds < 2}
   }
   global_route -end_incremental
   puts $report "reroute round $reroute_rounds: nets ripped up [llength $ripped] ([join $ripped {, }])"
-  if {![llength $ripped]} break
-  set fill_removed 0
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-    }
+  if {![llength $ripped]} {
+    filler_placement $fill_masters
+    break
   }
   set last_route_report $::env(BUILD_DIR)/reports/6_eco_reroute_drc_$reroute_rounds.rpt
   detailed_route {*}$eco_route_args -output_drc $last_route_report
