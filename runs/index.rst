@@ -566,3 +566,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0, 0
      - drc passes
      - SIGNOFF FAIL on crossings (two chains end on synchronizer first stages), electrical (one fanout of 9) and record; own checks pass
+   * - top at 24 for sign-off, with the cut-data-phase mend (layout-24-signoff)
+     - a51f79a
+     - GDS, views, sign-off
+     - +0.354 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF FAIL on routing and LVS (one Metal2 short to VSS under a TopMetal1 strap left by the ECO) and stale pending rows
+   * - top ECO stage again, cells moved off the strap (layout-24-signoff)
+     - 7363ea3
+     - ECO, GDS, views, sign-off
+     - +0.349 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF PASS (30 checks, --record); own checks pass but reset_x and antenna_strict (listed)

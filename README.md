@@ -19,77 +19,75 @@ RTL is the same at every setting, read through one define.
 ![Routed jtf_top](doc/images/jtf_top_routed.png)
 
 The picture is the derivative's routed top level (3,156.48 x 3,281.46 um,
-flow inputs of commit d5b8602): the four sectors as grey abstracts, the
+flow inputs of commit 7363ea3): the four sectors as grey abstracts, the
 top's Metal2 to Metal5 wiring in blue, green, red and violet in the strips
 and channels, and the TopMetal2 supply taps (orange). It is drawn by `make
 readme-picture` from the build's 6_final.def.
 
 ## The derivative at NBINS 24
 
-Closed: the sector is signed off (SIGNOFF PASS, 30 checks) and the top has
-had its first full pass, from synthesis to the merged GDS and views, with
-every own check passing. Open: the top's `signoff run` fails on crossings
-(two scan chains end on a synchronizer's first stage), on one repeater
-with a fanout of 9 against 8, and on record (its figures are still release
-1.0's). Mending the chain ends needs the top's flow again (about 1 h 30
-min). The RTL is not frozen.
+Closed: both levels give SIGNOFF PASS on the mended RTL, jtf_sector with
+30 checks and jtf_top with 30 checks, and every own check passes except
+two. Open: the four-state reset check fails with ahb_hready tied to the
+slave's own ahb_hreadyout, and the stricter antenna deck finds one gate
+over its bound. Both stand in signoff/pending. A clean `make signoff` from
+an empty build folder has not run at 24. The RTL is not frozen.
 
-The RTL carries three reset mends (commit 80f23fa, runs/reset-mends.rst):
-a transfer handed to the AHB slave while it is in reset now ends with
-ERROR after the release, table writes answered OKAY reach their SRAMs
-through a core reset, and MBIST_STATUS shows the fail bits only in step
-with done. Each has a bench case that fails on the RTL before the mend.
+The RTL carries four reset mends (commits 80f23fa and f56796a,
+runs/reset-mends.rst and runs/layout-24-signoff.rst): a transfer handed to
+the AHB slave while it is in reset, or whose data phase a fabric reset
+cuts, ends with ERROR after the release; table writes answered OKAY reach
+their SRAMs through a core reset; and MBIST_STATUS shows the fail bits only
+in step with done. Each has a bench case that fails on the RTL before the
+mend.
 
 All figures below come from the builds of this state
-(runs/layout-24-mended.rst): build/jtf_sector at flow inputs of 80f23fa
-and build/jtf_top at d5b8602, both at eight threads, with `signoff run`
-and the own checks at f1467c6. Function figures come from the function
-checks at ee489a8 (at 24) and `make function-nbins NBINS=32`.
+(runs/layout-24-signoff.rst): build/jtf_sector at flow inputs of 80f23fa
+and build/jtf_top at 7363ea3 (synthesis to route at a51f79a, the ECO stage
+and after at 7363ea3), with `signoff run signoff/jtf_sector.toml` at
+f5793ca, `signoff run signoff/jtf_top.toml --record` at 7363ea3 and the own
+checks at 7363ea3.
 
 | target | limit | measured at NBINS 24 | run |
 |---|---|---|---|
-| cycles per crossing, latency | at most 3, at most 17 with no spread | 3.000, 17 (min 17, max 17) | bench in both sign-off runs |
-| bench on the RTL and the netlists | every run passes | top 12 of 12 (17 items), sector bench included; gatesim 24 of 24 at each level | sign-off runs |
-| mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20; sector 30/30 and 20/20 with both benches, 29/30 and 17/20 by the chip bench alone; the one top survivor argued in tb/README.rst | function checks at ee489a8 |
-| coverage | 90% of lines and branches | top 99.7% and 99.2%, sector 100% and 100% | function checks at ee489a8 |
+| cycles per crossing, latency | at most 3, at most 17 with no spread | 3, 17 (min 17, max 17) | bench in both sign-off runs |
+| bench on the RTL and the netlists | every run passes | top 17 of 17, sector bench 15 of 15; gatesim 24 of 24 at each level | sign-off runs |
+| mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, sector passes; the one top survivor argued in tb/README.rst | sign-off runs |
+| coverage | 90% of lines and branches | top 99.66% and 99.25%, sector 100% and 100% | sign-off runs |
 | die outline | sector at most 2,098,000 um2, top at most 11,094,000 um2 | 1,393.44 x 1,391.04 um (1,938,331 um2) and 3,156.48 x 3,281.46 um (10,357,863 um2) | goals checks of both sign-off runs |
-| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,967, top 12,150 | sign-off runs |
-| placed standard cells | about 18,000 a sector, 12,000 at the top (estimates) | sector 24,782 (431 diodes), top 19,419 (76 diodes) | check-layout-targets |
+| cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,967, top 12,198 | sign-off runs |
+| placed standard cells | about 18,000 a sector, 12,000 at the top (estimates) | sector 24,782 (431 diodes), top 19,385 (65 diodes) | check-layout-targets |
 | sector utilization at the start | 46% | 45.99% | check-layout-targets |
-| sector slack, every mode and corner | at least 0 | setup +0.895 ns, hold +0.052 ns | sector sign-off |
-| top slack, every mode and corner | at least 0 | setup +0.465 ns, hold +0.055 ns | top sign-off |
-| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in func, shift and bist at both corners: setup +0.465 ns, hold +0.082 ns slow; skew to the sectors 0.199 to 0.210 ns | check-flat-timing |
+| slack, every mode and corner | at least 0 | sector setup +0.895 ns, hold +0.052 ns; top setup +0.349 ns, hold +0.054 ns | sign-off runs |
+| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in func, shift and bist at both corners: setup +0.349 ns, hold +0.052 ns; skew to the sectors 0.191 to 0.199 ns slow | check-flat-timing |
 | skew inside a clock group | at most 150 ps | sector 0.135 ns (extracted, slow) | check-layout-targets |
-| DRC, LVS, antennas | clean, no waiver | pass at both levels; stricter deck on the top GDS: two gates at 200.76, none over 220 | sign-off runs; check-antenna-strict |
-| static IR drop | sector at most 0.3%, top at most 1.3% | sector 0.126% (27.2 mW), top 1.17% (147.5 mW) | sign-off runs |
-| global route | 0 overflow | 0 before and after repair at both levels | flow reports |
-| scan chains | at most 500 flops | sector 8 of at most 296; top 40 chains, 500 shift cycles | check-floorplan, check-scan-shift |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 483 (1.98%), 127.4 um; top 364 (1.88%), 134.0 um | check-layout-targets |
-| decap | at least half of the free sites | sector 77.7%, top 82.7% | check-layout-targets |
-| sign-off | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (30 checks); jtf_top SIGNOFF FAIL (crossings, electrical, record; 27 checks pass) | sign-off runs at f1467c6 |
+| DRC, LVS, antennas | clean, no waiver | pass at both levels | sign-off runs |
+| stricter antenna deck on the top GDS | no gate over 220 | one gate inside u_sector3 at 355.98 from Ant.b_Metal3 up (listed) | check-antenna-strict |
+| static IR drop | sector at most 0.3%, top at most 1.3% | sector 0.126% (27.2 mW), top 1.228% VDD and 0.658% VSS (147.4 mW) | sign-off runs |
+| scan chains | at most 500 flops | sector 8 of at most 296; top 40 chains, 500 shift cycles | check-layout-targets, check-scan-shift |
+| four-state reset | no control output unknown after reset | passes with ahb_hready high until the release; with ahb_hready tied to ahb_hreadyout 163 unknown samples of ahb_hreadyout and ahb_hresp (listed) | check-reset-x |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 483 (1.98%), 127.4 um; top 357 (1.85%), 148.1 um | check-layout-targets |
+| decap | at least half of the free sites | sector 77.7%, top 82.9% | check-layout-targets |
+| sign-off | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (30 checks); jtf_top SIGNOFF PASS (30 checks, record renewed by that run) | sign-off runs |
 
 Open at NBINS 24:
 
-- The top's sign-off misses above. The chain ends on synchronizer first
-  stages come from the scan stitch by placement; one of them is the new
-  fail-bit synchronizer of the TAP.
-- A clean `make signoff` from an empty build folder has not run at 24; its
-  parts took about 65 min (sector flow), 1 h 32 min (top flow, beside the
-  sector's 40 min sign-off) and 28 min (top sign-off) with the checks
-  beside it (runs/layout-24-mended.rst).
-- The AHB slave's record of a transfer handed over in reset is a flop
-  without reset; where ahb_hready is the slave's own ahb_hreadyout it powers
-  up unknown, so the four-state reset check drives ahb_hready high until
-  fab_rst_n rises (scripts/sim/README.md). No bench can make a BIST fail
-  bit at jtf_top's ports, so the TAP's half of the MBIST_STATUS mend is
-  tested by no bench (runs/reset-mends.rst).
+- The AHB slave's two flops that carry a transfer through a fabric reset
+  have no reset. Where ahb_hready is the slave's own ahb_hreadyout they
+  keep their power-up value, so the four-state reset check fails in that
+  drive and the first release can give one ERROR with no transfer pending
+  (doc/interface.rst, section AHB-Lite slave).
+- The stricter antenna deck finds one input gate inside u_sector3 near its
+  south edge at 355.98 on Ant.b_Metal3 and above, where the kit's deck and
+  sign-off pass; the top's antenna repair sees the gate only through the
+  sector's abstract.
+- No bench can make a BIST fail bit at jtf_top's ports, so the TAP's half
+  of the MBIST_STATUS mend is tested by no bench (runs/reset-mends.rst).
+- A clean `make signoff` from an empty build folder has not run at 24.
 - The sector still puts a diode beside each of its data inputs, ahead of
   need.
-- The top's ECO keeps release 1.0's 1.1 ns reset margin; with views that
-  agree with flat timing within 9 ps it may be reduced, which has not been
-  tried.
-- At NBINS = 32 the flow's synthesis no longer gives release 1.0's
-  netlists, since the RTL now carries the reset mends.
+- The top's ECO keeps release 1.0's 1.1 ns reset margin, which has not been
+  tried lower.
 
 No ECO or metal-change script of an earlier layout stands outside the
 flow: the ECO stages of both levels (flow/jtf_sector/eco.tcl,
@@ -124,9 +122,10 @@ Both levels are signed off, and release 1.0 is commit 6bb0f92.
   from this build (doc/integration.rst).
 - NBINS, the track-phi bins per sector, is set for a whole build by one
   define (rtl/jtf_defines.svh, now 24 unless `make NBINS=N` gives 24 to 40).
-  The RTL, the model and both benches read it. At 32 the flow's synthesis
-  gives both levels' netlists byte for byte as release 1.0's sources do,
-  so release 1.0's layout and sign-off figures stand
+  The RTL, the model and both benches read it. Before the reset mends, the
+  flow's synthesis at 32 gave both levels' netlists byte for byte as
+  release 1.0's sources did, so release 1.0's layout and sign-off figures
+  stood for that RTL
   (runs/nbins-flow-synthesis.rst, flow synthesis at c3bd929 and c13f929).
   The function checks pass at both levels at NBINS 24, 28, 32, 36 and 40,
   and the chip bench at every value from 24 to 40, at commit 3acb5ab, after
