@@ -130,6 +130,11 @@ kit's deck and sign-off's antenna check pass it, and the top's repair,
 which sees the gate through the sector's abstract, put no diode on its net.
 The same figure was read on the build of a51f79a.
 
+The bad-input cases of the own checks (BIST, layout targets, TopMetal2
+spacing, stricter antenna deck, flat timing, four-state reset) were run
+on the build of a51f79a and again on that of 7363ea3, and every one fails
+as it must.
+
 Stage times of the top: synthesis to GDS and views 1 h 36 min at a51f79a;
 the ECO stage and what follows it again 34 min at 7363ea3.
 
@@ -137,7 +142,5 @@ Not run
 -------
 
 - ``make signoff`` in one go from an empty build folder.
-- The bad-input cases of the top's own checks were run on the build of
-  a51f79a (all fail as they must) and not again on the ECO of 7363ea3.
 - The cause of the stricter deck's miss inside the sector was not traced
   to a net.
