@@ -584,3 +584,12 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0, 0
      - drc passes
      - SIGNOFF PASS (30 checks, --record); own checks pass but reset_x and antenna_strict (listed)
+   * - sector sign-off again on the extended chip bench (layout-24-signoff)
+     - f5793ca
+     - sign-off of the kept build of 80f23fa
+     - +0.895 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF PASS (30 checks), record within its bounds
