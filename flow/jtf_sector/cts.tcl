@@ -17,7 +17,7 @@ jtf_start_figures cts
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 set moved 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [string match sram_diode_* [$inst getName]]} {
     continue
   }
   set diode [$inst findITerm A]

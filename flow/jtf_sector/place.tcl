@@ -427,8 +427,37 @@ foreach bterm [$block getBTerms] {
   [$diode findITerm A] connect $net
   incr diodes
 }
-global_connect
 puts "input diodes $diodes"
+
+# antenna protection at the SRAM inputs
+# The SRAM's own wire behind each input pin already takes part of the
+# gate's ratio, and the macro's gate is seen by the checkers only through
+# its abstract, so every data, address and control input gets a diode
+# beside its pin. The legalization below moves it out of the macro's halo
+# to the nearest free site. The clock pins are left to the tree.
+set sram_diodes 0
+foreach inst [jtf_sram_insts] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"
+        || [$mterm getName] in {A_CLK A_BIST_CLK}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      jtf_fail "[$inst getName]/[$mterm getName] has no pin shape"
+    }
+    set diode [odb::dbInst_create $block $diode_master \
+      "sram_diode_[$inst getName]_[regsub -all {[^A-Za-z0-9]+} [$mterm getName] _]"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr sram_diodes
+  }
+}
+global_connect
+puts "SRAM input diodes $sram_diodes"
 
 detailed_placement -max_displacement $legalize_reach
 bridge_channels

@@ -46,6 +46,49 @@ repair_timing -hold -hold_margin $route_hold_margin
 move_off_sectors
 detailed_placement
 
+# antenna diodes at the sectors
+# A diode counts for a gate only from the metal layer on which it joins the
+# gate's wire. The sector's own diode and driver behind a pin may join only
+# through a higher metal than the top's wire to that pin, and the top's
+# driver likewise, so the top's wires on the lower metals can be left to a
+# gate that nothing protects. Every sector input therefore gets a diode
+# just outside its pin, and every gate that a sector drives a diode beside
+# it, whatever check_antennas finds.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set sector_diodes 0
+proc add_sector_diode {net x y} {
+  global diode_master sector_diodes
+  set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_sector_$sector_diodes]
+  $diode setLocation [expr {round($x)}] [expr {round($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr sector_diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      add_sector_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {$load eq $iterm || ![$load isInputSignal] || [[$gate getMaster] isBlock]
+            || [$gate getMaster] eq $diode_master} continue
+        lassign [$gate getLocation] x y
+        add_sector_diode $net $x $y
+      }
+    }
+  }
+}
+puts "sector antenna diodes: $sector_diodes"
+global_connect
+move_off_sectors
+detailed_placement
+check_placement -verbose
+
 # final global route
 utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion.rpt \
@@ -74,7 +117,6 @@ if {$incremental_overflow >= 0} {
 # the detailed router's longer wires.
 set antenna_ratio_margin 30
 set antenna_nets_before [check_antennas -report_file $::env(BUILD_DIR)/reports/5_1_antennas_first.rpt]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 proc count_diodes {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -95,6 +137,7 @@ estimate_parasitics -global_routing
 set report $::env(BUILD_DIR)/reports/5_1_groute.txt
 set channel [open $report w]
 puts $channel "overflow before repair $first_overflow, after repair and diodes $overflow"
+puts $channel "sector antenna diodes $sector_diodes"
 puts $channel "antenna nets on the global routes $antenna_nets_before, diodes $diodes, nets left $antenna_nets_after"
 foreach corner {slow fast} {
   puts $channel [format "%s: worst setup slack %.3f ns, total %.3f ns; worst hold slack %.3f ns, total %.3f ns" $corner \
