@@ -237,11 +237,17 @@ include scripts/handoff/handoff.mk
 # side by side, so that no flow stage and no stage's content check runs
 # twice at once.
 .PHONY: signoff signoff-sector signoff-top signoff-own signoff-own-cases signoff-top-flow signoff-sector-checks
+# SIGNOFF_RECORD=--record renews both levels' rows of runs/signoff.csv from
+# these runs, for a new layout; the record check is then not judged.
+SIGNOFF_RECORD ?=
+ifneq ($(filter-out --record,$(SIGNOFF_RECORD)),)
+$(error SIGNOFF_RECORD is empty or --record, not $(SIGNOFF_RECORD))
+endif
 signoff-sector: $(SECTOR_B)/6_final.gds
-	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_SECTOR_CORES)
+	signoff run signoff/jtf_sector.toml -j $(SIGNOFF_SECTOR_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: $(TOP_BUILD)/6_final.gds
-	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/jtf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-own: check-floorplan checks-sim check-phys check-sector-view
 signoff-own-cases: check-floorplan-cases checks-sim-cases check-phys-cases check-sector-view-cases
