@@ -269,8 +269,10 @@ SIGNOFF_BESIDE := signoff-top check-scan-shift-top check-reset-x-top check-bist-
   check-antenna-strict-cases
 SIGNOFF_AFTER := check-flat-timing check-layout-targets check-flat-timing-cases
 
+# The top's stages run one at a time (-j1, out of the parent's job slots):
+# each holds the build folder's lock, which a second stage would find taken.
 signoff-top-flow:
-	@$(MAKE) --no-print-directory $(SIGNOFF_SECTOR_HOLD) $(SIGNOFF_TOP_BUILT) || { echo "the top's flow FAILED"; exit 1; }
+	@$(MAKE) -j1 --no-print-directory $(SIGNOFF_SECTOR_HOLD) $(SIGNOFF_TOP_BUILT) || { echo "the top's flow FAILED"; exit 1; }
 
 signoff-sector-checks:
 	@$(MAKE) --no-print-directory -k -j 4 -O $(SIGNOFF_SECTOR_HOLD) $(SIGNOFF_SECTOR_CHECKS) \
