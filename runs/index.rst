@@ -593,3 +593,21 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0, 0
      - drc passes
      - SIGNOFF PASS (30 checks), record within its bounds
+   * - sector with diodes beside the SRAM inputs, from an empty build folder (antenna-diodes)
+     - 80b53ea
+     - GDS, views, sign-off
+     - +0.704 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF PASS (29 checks, --record); 1,616 diodes; stricter deck: no marker
+   * - top with diodes at the sector edges, from an empty build folder (antenna-diodes)
+     - 80b53ea, GDS and sign-off at 0491242
+     - GDS, views, sign-off
+     - +0.429 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0, 0
+     - drc passes
+     - SIGNOFF PASS (30 checks, --record); own checks pass but reset_x (listed); stricter deck: one gate at 200.22, none over 220

@@ -139,8 +139,8 @@ limit of 200 may stand. A marker over 220, or a marker of any other rule,
 fails the check, and so does an edit that finds no line of its own in the
 kit's deck, a KLayout error or a report without all 31 rules.
 
-The deck took 35 min 39 s on the merged top GDS at two threads, the
-longest of the four. Its case (`make
+The deck took 36 min 45 s on the merged top GDS in `make signoff` at
+0491242 (runs/antenna-diodes.rst), the longest of the four. Its case (`make
 check-antenna-strict-cases`) writes a GDS with gates on 0.4 um Metal2 wires
 of 5, 67.85 and 325 um (phys_antenna_strict_bad.py). A second 325 um wire
 reaches a contacted Activ through Metal3 only, which the kit's deck takes as
@@ -151,8 +151,5 @@ them.
 |---|---|
 | case, bad | FAIL, 2 gate polygons at 1001.23 from Ant.b_Metal2 up (the kit's deck marks only one of them) |
 | case, good | PASS, 1 gate polygon at 210.00 |
-| build/jtf_top/6_final.gds of commit 96552d8, the stricter deck run outside make | 6 gate polygons of one input at 200.06 on Ant.b_Metal4 and above, none over 220 |
-
-The last row comes from the deck run recorded in "Top GDS under the
-stricter antenna deck". Its report, read by antenna_strict.py, gives ANTENNA
-STRICT PASS. The make target itself has not been run on that GDS.
+| build/jtf_top/6_final.gds of the build in runs/antenna-diodes.rst, `make check-antenna-strict` at 0491242 | PASS, 94,772,405 polygons, 2 gate polygons of one input at 200.22 on Ant.b_Metal4 and above, none over 220 |
+| build/jtf_sector/6_final.gds of the same build, antenna_strict.py run outside make | PASS, 21,737,302 polygons, no marker in 31 rules |
