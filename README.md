@@ -19,19 +19,21 @@ RTL is the same at every setting, read through one define.
 ![Routed jtf_top](doc/images/jtf_top_routed.png)
 
 The picture is the derivative's routed top level (3,156.48 x 3,281.46 um,
-flow inputs of commit 7363ea3): the four sectors as grey abstracts, the
+flow inputs of commit 80b53ea): the four sectors as grey abstracts, the
 top's Metal2 to Metal5 wiring in blue, green, red and violet in the strips
 and channels, and the TopMetal2 supply taps (orange). It is drawn by `make
 readme-picture` from the build's 6_final.def.
 
 ## The derivative at NBINS 24
 
-Closed: both levels give SIGNOFF PASS on the mended RTL, jtf_sector with
-30 checks and jtf_top with 30 checks, and every own check passes except
-two. Open: the four-state reset check fails with ahb_hready tied to the
-slave's own ahb_hreadyout, and the stricter antenna deck finds one gate
-over its bound. Both stand in signoff/pending. A clean `make signoff` from
-an empty build folder has not run at 24. The RTL is not frozen.
+Closed: both levels give SIGNOFF PASS on the mended RTL in a build from
+an empty build folder, jtf_sector with 29 checks and jtf_top with 30
+checks (the record check not judged, since these runs renewed
+runs/signoff.csv with --record), and every own check passes but one. The
+stricter antenna deck finds no gate over 220 on the merged top GDS and no
+marker on the sector's GDS. Open: the four-state reset check fails with
+ahb_hready tied to the slave's own ahb_hreadyout, and stands in
+signoff/pending. The RTL is not frozen.
 
 The RTL carries four reset mends (commits 80f23fa and f56796a,
 runs/reset-mends.rst and runs/layout-24-signoff.rst): a transfer handed to
@@ -41,34 +43,34 @@ their SRAMs through a core reset; and MBIST_STATUS shows the fail bits only
 in step with done. Each has a bench case that fails on the RTL before the
 mend.
 
-All figures below come from the builds of this state
-(runs/layout-24-signoff.rst): build/jtf_sector at flow inputs of 80f23fa
-and build/jtf_top at 7363ea3 (synthesis to route at a51f79a, the ECO stage
-and after at 7363ea3), with `signoff run signoff/jtf_sector.toml` at
-f5793ca, `signoff run signoff/jtf_top.toml --record` at 7363ea3 and the own
-checks at 7363ea3.
+All figures below come from one build of flow inputs of 80b53ea, made
+from an empty build folder by `make signoff` at 80b53ea and resumed by
+`make signoff SIGNOFF_RECORD=--record` at 51450b7 and at 0491242; the last
+of these wrote the top GDS and ran both levels' sign-off with --record and
+every own check (runs/antenna-diodes.rst). Every diode at the sector
+edges and the SRAM inputs is placed by the flow (same record).
 
 | target | limit | measured at NBINS 24 | run |
 |---|---|---|---|
 | cycles per crossing, latency | at most 3, at most 17 with no spread | 3, 17 (min 17, max 17) | bench in both sign-off runs |
 | bench on the RTL and the netlists | every run passes | top 17 of 17, sector bench 15 of 15; gatesim 24 of 24 at each level | sign-off runs |
-| mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, sector passes; the one top survivor argued in tb/README.rst | sign-off runs |
+| mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, sector 30/30 and 20/20; the one top survivor argued in tb/README.rst | sign-off runs |
 | coverage | 90% of lines and branches | top 99.66% and 99.25%, sector 100% and 100% | sign-off runs |
 | die outline | sector at most 2,098,000 um2, top at most 11,094,000 um2 | 1,393.44 x 1,391.04 um (1,938,331 um2) and 3,156.48 x 3,281.46 um (10,357,863 um2) | goals checks of both sign-off runs |
 | cells after synthesis | at most 36,000 a sector, 24,000 at the top | sector 20,967, top 12,198 | sign-off runs |
-| placed standard cells | about 18,000 a sector, 12,000 at the top (estimates) | sector 24,782 (431 diodes), top 19,385 (65 diodes) | check-layout-targets |
+| placed standard cells | about 18,000 a sector, 12,000 at the top (estimates) | sector 26,095 (1,616 diodes), top 21,026 (1,647 diodes) | check-layout-targets |
 | sector utilization at the start | 46% | 45.99% | check-layout-targets |
-| slack, every mode and corner | at least 0 | sector setup +0.895 ns, hold +0.052 ns; top setup +0.349 ns, hold +0.054 ns | sign-off runs |
-| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in func, shift and bist at both corners: setup +0.349 ns, hold +0.052 ns; skew to the sectors 0.191 to 0.199 ns slow | check-flat-timing |
-| skew inside a clock group | at most 150 ps | sector 0.135 ns (extracted, slow) | check-layout-targets |
+| slack, every mode and corner | at least 0 | sector setup +0.704 ns, hold +0.050 ns; top setup +0.429 ns, hold +0.056 ns | sign-off runs |
+| flat timing over both levels | at least 0, port-register skew at most 300 ps | passes in func, shift and bist at both corners: setup +0.429 ns, hold +0.050 ns; skew to the sectors 0.190 to 0.198 ns slow | check-flat-timing |
+| skew inside a clock group | at most 150 ps | sector 0.129 ns (extracted, slow) | check-layout-targets |
 | DRC, LVS, antennas | clean, no waiver | pass at both levels | sign-off runs |
-| stricter antenna deck on the top GDS | no gate over 220 | one gate inside u_sector3 at 355.98 from Ant.b_Metal3 up (listed) | check-antenna-strict |
-| static IR drop | sector at most 0.3%, top at most 1.3% | sector 0.126% (27.2 mW), top 1.228% VDD and 0.658% VSS (147.4 mW) | sign-off runs |
+| stricter antenna deck | no gate over 220 (kit's limit 200) | top GDS: none over 220, one gate at 200.22 (the SCD input of u_cluster_finder.map_q[134], outside the sectors); sector GDS: no marker | check-antenna-strict (top), antenna_strict.py (sector) |
+| static IR drop | sector at most 0.3%, top at most 1.3% | sector 0.126% (27.2 mW), top 1.225% VDD and 0.659% VSS (147.5 mW) | sign-off runs |
 | scan chains | at most 500 flops | sector 8 of at most 296; top 40 chains, 500 shift cycles | check-layout-targets, check-scan-shift |
 | four-state reset | no control output unknown after reset | passes with ahb_hready high until the release; with ahb_hready tied to ahb_hreadyout 163 unknown samples of ahb_hreadyout and ahb_hresp (listed) | check-reset-x |
-| spare gates | about 1.5%, every flop within 150 um of each kind | sector 483 (1.98%), 127.4 um; top 357 (1.85%), 148.1 um | check-layout-targets |
-| decap | at least half of the free sites | sector 77.7%, top 82.9% | check-layout-targets |
-| sign-off | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (30 checks); jtf_top SIGNOFF PASS (30 checks, record renewed by that run) | sign-off runs |
+| spare gates | about 1.5%, every flop within 150 um of each kind | sector 483 (1.97%), 127.4 um; top 357 (1.84%), 148.1 um | check-layout-targets |
+| decap | at least half of the free sites | sector 76.5%, top 83.0% | check-layout-targets |
+| sign-off | SIGNOFF PASS at every level | jtf_sector SIGNOFF PASS (29 checks); jtf_top SIGNOFF PASS (30 checks); both with --record, which renewed their rows of runs/signoff.csv | sign-off runs |
 
 Open at NBINS 24:
 
@@ -77,15 +79,10 @@ Open at NBINS 24:
   keep their power-up value, so the four-state reset check fails in that
   drive and the first release can give one ERROR with no transfer pending
   (doc/interface.rst, section AHB-Lite slave).
-- The stricter antenna deck finds one input gate inside u_sector3 near its
-  south edge at 355.98 on Ant.b_Metal3 and above, where the kit's deck and
-  sign-off pass; the top's antenna repair sees the gate only through the
-  sector's abstract.
 - No bench can make a BIST fail bit at jtf_top's ports, so the TAP's half
   of the MBIST_STATUS mend is tested by no bench (runs/reset-mends.rst).
-- A clean `make signoff` from an empty build folder has not run at 24.
-- The sector still puts a diode beside each of its data inputs, ahead of
-  need.
+- The stricter antenna deck lists no gate under 200, so the margin of the
+  other nets on the top GDS is not known; one gate stands at 200.22.
 - The top's ECO keeps release 1.0's 1.1 ns reset margin, which has not been
   tried lower.
 
@@ -283,7 +280,7 @@ Python module. .ci/run installs the few Debian packages the scripts call.
 | `make sector-abstract` | the sector's LEF and a Liberty for each corner, a session each, from the final database once it exists |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-gds` | top stages under build/jtf_top, through the merged GDS |
 | `make top-views` | the top's abstract LEF and a Liberty model for each corner, a session each, from the final database |
-| `make signoff` | the sector's flow brought up to date, then the top's flow beside the sector's `signoff run` and its own checks, then the top's `signoff run` beside the checks that read both levels' final files, then flat timing, the layout targets and the flat timing cases on the sign-off runs; `SIGNOFF_SECTOR_CORES` (3), `SIGNOFF_CORES` (8) and `SIGNOFF_JOBS` (6) set its parallelism |
+| `make signoff` | the sector's flow brought up to date, then the top's flow beside the sector's `signoff run` and its own checks, then the top's `signoff run` beside the checks that read both levels' final files, then flat timing, the layout targets and the flat timing cases on the sign-off runs; `SIGNOFF_SECTOR_CORES` (3), `SIGNOFF_CORES` (8) and `SIGNOFF_JOBS` (6) set its parallelism, and `SIGNOFF_RECORD=--record` makes both levels' sign-off renew their rows of runs/signoff.csv, as a new layout needs (the record check is then not judged); the top's stages run one at a time |
 | `make handoff` | the hand-off views of both levels, the scan shift and March C- logs and a manifest, from the final databases and sign-off runs, into build/handoff |
 | `make readme-picture` | the README's picture from the top's final DEF |
 | `make fill-timing` | both levels extracted with the kit's fill and timed against the extraction without it |
