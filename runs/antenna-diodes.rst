@@ -37,7 +37,10 @@ committed files:
 - ``make signoff SIGNOFF_RECORD=--record`` at 51450b7 (from 08:03 UTC)
   found the sector's stages up to date by their content stamps, ran the
   sector's sign-off and own checks and the top's flow from synthesis to
-  its ECO, extraction and views (10:06 UTC). It wrote no top GDS.
+  its ECO, extraction and views (10:06 UTC). It wrote no top GDS: the GDS
+  stage stopped on the build folder's lock, which the final extraction
+  running beside it held, so the top's sign-off failed on DRC and LVS for
+  want of the file. 0491242 runs the top's stages one at a time.
 - ``make signoff SIGNOFF_RECORD=--record`` at 0491242 (14:25 to 16:25
   UTC) wrote the top GDS (its only stage whose inputs' content had
   changed), then ran both levels' sign-off with --record and every own

@@ -602,6 +602,15 @@ own reports unless the row says sign-off. Hold is at the fast corner.
      - 0, 0
      - drc passes
      - SIGNOFF PASS (29 checks, --record); 1,616 diodes; stricter deck: no marker
+   * - make signoff resumed, top flow and both sign-offs (antenna-diodes)
+     - 51450b7
+     - top flow to ECO, extraction and views; no top GDS
+     - +0.429 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0, 0
+     - not run (no GDS)
+     - sector SIGNOFF PASS (29 checks, --record); top SIGNOFF FAIL on drc and lvs, which found no top GDS: its stage stopped on the build folder's lock, taken by the final extraction running beside it; 0491242 runs the top's stages one at a time
    * - top with diodes at the sector edges, from an empty build folder (antenna-diodes)
      - 80b53ea, GDS and sign-off at 0491242
      - GDS, views, sign-off
